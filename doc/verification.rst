@@ -1,0 +1,137 @@
+Verification plan
+=================
+
+The reference model in model/ is written in Python from the plan's cycle-level
+rules. It is bit-exact on samples and exact on cycles at the top-level ports,
+and keeps one 256x128 window a reference. It writes one case file a run into
+tests/cases/, and the self-checking testbench in tb/ replays the stimulus and
+checks every output against it. The bench is written from doc/interface.rst and
+this document, by a different author than the RTL.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (``+case=``)
+     - content
+     - covers
+   * - ``smoke``
+     - a few luma and chroma sub-blocks at 1:1, no stalls
+     - basic path
+   * - ``workload``
+     - sustained 4:2:0 at 1:1, inputs as fast as the ports accept, prints
+       ``FIGURE samples_per_kcycle N``
+     - 8K60 throughput (R1, R2, R5), power activity
+   * - ``scaling``
+     - every step from 1:8 to 2:1 on each reference, back-to-back sub-blocks
+     - start rule and 12-cycle bound (R3)
+   * - ``edges``
+     - sharp edges and full-range samples, the two-dimensional pattern at the
+       half-sample phase and its inverse
+     - intermediate widths (R4)
+   * - ``stalls``
+     - random gaps on both input links and random ``out_ready``
+     - valid/ready and credits
+   * - ``outhold``
+     - ``out_ready`` low for long stretches with back-to-back sub-blocks
+     - lane hold and the cycle count under stalls
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic, with the output held back and credits
+       outstanding, then traffic with a transfer in the first cycle allowed
+     - R6
+   * - ``ring_core_reset``
+     - ring reads and writes before, during and across a core reset
+     - R7
+   * - ``ring_reset``
+     - ``ring_rst_n`` alone in mid-traffic, frames starting in each of the first
+       three ``ring_clk`` cycles after its release
+     - R8
+   * - ``mask``
+     - lane enable changes in mid-traffic
+     - dispatch to enabled lanes only
+   * - ``malformed``
+     - malformed descriptors and ``ref_last`` on the wrong burst
+     - drop, discard and status bits
+   * - ``portbusy``
+     - small footprints arriving while the lane reads its windows
+     - window port shared by reads and writes (R1)
+
+Case files
+----------
+
+A case file is plain text, one record a line, fields separated by single spaces,
+numbers in decimal unless marked hex. Lines that start with ``#`` are comments.
+The stimulus records come first in the order in which they are driven, then the
+expected records.
+
+Times are fixed so that the model and the bench agree to the cycle. ``clk`` is 0
+at time 0 and rises at every whole nanosecond from 1 ns. ``ring_clk`` is 0 at
+time 0 and rises at 10k + 3.5 ns. Both resets are 0 from time 0 and rise at
+20.1 ns. Cycle n is the ``clk`` cycle that starts at the rising edge at
+21 + n ns, and ring cycle k the ``ring_clk`` cycle that starts at 10k + 3.5 ns.
+The bench changes an input 0.1 ns after the rising edge that starts the cycle in
+which the input takes its new value, and reads outputs just before the rising
+edge that ends a cycle. A transfer "in cycle n" has valid and ready both 1 in
+cycle n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields
+     - meaning
+   * - ``L``
+     - cycles
+     - watchdog: the run fails if it has not finished by this cycle
+   * - ``D``
+     - gap, descriptor (32 hex digits)
+     - the descriptor link raises ``desc_valid`` ``gap`` cycles after its previous
+       transfer (or after cycle 0, or after the release that starts its phase)
+       and holds it until the transfer
+   * - ``B``
+     - gap, ``ref_sel``, ``ref_last``, data (64 hex digits)
+     - the same for the burst link
+   * - ``S``
+     - cycle, length
+     - ``out_ready`` is 0 for ``length`` cycles from ``cycle``; it is 1 otherwise
+   * - ``R``
+     - cycle, length
+     - ``rst_n`` is 0 for ``length`` cycles from ``cycle``. The descriptor and
+       burst records after the next ``P`` record wait for the release; the
+       records before it that were not transferred by the reset are dropped.
+   * - ``P``
+     -
+     - phase boundary for the ``R`` record before it
+   * - ``G``
+     - ring cycle, length
+     - ``ring_rst_n`` is 0 for ``length`` ring cycles from that ring cycle
+   * - ``F``
+     - ring cycle, eight bytes (hex)
+     - the ring master drives byte i of the frame in ring cycle k + i
+   * - ``O``
+     - cycle, tag (4 hex), data (20 hex)
+     - a row is transferred in that cycle with that ``out_tag`` and ``out_data``
+   * - ``K``
+     - tag (4 hex), cycles
+     - the sub-block with this tag (in bits 15:3, row bits 0) has this many cycles
+       from its descriptor's transfer to its last row's transfer
+   * - ``Q``
+     - ring cycle, eight bytes (hex)
+     - ``ring_out`` carries this frame, its header byte in that ring cycle
+   * - ``E``
+     - cycles
+     - the run ends: every expected record must have been seen, and nothing else
+       may have been transferred, by this cycle
+
+The bench compares every ``O`` record in order of its cycle, and fails on a row,
+tag or cycle that differs, on a row that is missing, and on a row that the case
+does not expect. It computes every sub-block's cycle count from what it saw and
+compares it with the ``K`` record. It checks that ``desc_ready``, ``ref_ready``
+and ``out_valid`` are 0 during every core reset, that no control output is
+unknown after the first reset, and every ``Q`` frame byte for byte.
+
+The workload run also computes, from the rows it saw, the samples transferred per
+1,000 cycles between the first and the last row, and prints it as
+``FIGURE samples_per_kcycle N``.
