@@ -155,3 +155,71 @@ Second round
        alone keeps it; ring writes take effect once the node sees the core out of
        reset.
      - ``mask``, ``ring_core_reset``
+
+Review of the cycle-level plan
+------------------------------
+
+The cycle-level rules were reviewed in the same way before the RTL was complete,
+with a throw-away cycle model of the spine and the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - After a ring reset, nodes further down the ring came into step first, and
+       a hop-0 write to ``lane_mask`` sent one to three cycles after the release
+       was served by lane 3 or 4, which answered 0x01 and left the mask unchanged.
+     - high
+     - A node that is not in step drives 0x00, so such a frame is lost whole.
+     - ``ring_reset``
+   * - C2
+     - A sender that sent every reference-1 burst of five sub-blocks before their
+       reference-0 bursts, with one lane enabled, hung the burst link: the head
+       burst's descriptor could not be dispatched until bursts queued behind it
+       freed a slot.
+     - high
+     - The interface requires every burst of a sub-block before any burst of the
+       next, alternating between the references.
+     - every case; the model's generator keeps the order
+   * - C3
+     - A slot reloaded 5 cycles after ``slot_free`` while its sub-block's vertical
+       pass ran on for 70 cycles gave rows 4 to 7 the next sub-block's ``bcw`` and
+       ``step_y``.
+     - medium
+     - The vertical pass keeps its own copy of those fields and the ring bases.
+     - ``scaling``, ``workload``
+   * - C4
+     - With the lane held in the cycle after a horizontal pass ended, a
+       ``slot_free`` register in the held group stayed 1 and the top's slot
+       count underflowed.
+     - medium
+     - ``slot_free`` is 1 for exactly one cycle, whatever the hold does.
+     - ``outhold``
+   * - C5
+     - A one-cycle ``ring_rst_n`` released the core side of a crossing 14 ns after
+       assertion while the ring side still held its request toggle, so a write
+       of 1 to clear ``status`` ran twice.
+     - low
+     - The core side is reset by the ring side's synchronised reset, so it
+       releases after the ring side.
+     - ``ring_reset``
+   * - C6
+     - In 4:2:0 the standard's chroma phase is 1/32, and an odd one cannot be
+       expressed with the plan's 1/16 phase; nor can the half-sample luma filter
+       of adaptive motion vector resolution.
+     - medium
+     - None in this unit: the plan fixes a 1/16 phase. Listed as an open
+       difference from the standard in the plan.
+     - not covered
+   * - C7
+     - At 2:1 on both references the bus carries 43 transfers a luma sub-block and
+       sets the rate at about 1,500 samples per 1,000 cycles, below the lanes' 2,909.
+     - low
+     - Stated in the plan; the 8K60 target is at 1:1.
+     - ``scaling`` (rows and cycles only)

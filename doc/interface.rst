@@ -156,10 +156,13 @@ oldest footprint of that list that still lacks bursts. A burst whose ``ref_last`
 does not match its place (1 on a burst that is not the footprint's last, or 0 on
 the last) sets status bit ``burst_error`` and is used as its place says.
 
-A burst is taken from the port only once its descriptor has been dispatched, so
-a sender must send each sub-block's descriptor no later than its bursts. The
-bursts of one sub-block should alternate between the references while both have
-bursts left, since each window takes one word a cycle.
+A burst is routed only once its descriptor has been dispatched. A sender must
+therefore send each sub-block's descriptor no later than its bursts, and every
+burst of a sub-block before any burst of the next sub-block; otherwise a burst
+whose descriptor cannot be dispatched can block the bursts that would free a
+slot. Within a sub-block the bursts alternate between the references, starting
+with reference 0, while both have bursts left, and then the rest of the longer
+footprint follow, since each window takes one word a cycle.
 
 Sample output
 -------------
@@ -217,19 +220,25 @@ at least eight idle bytes between frames.
 
 A node is in step when it knows where frames start. In step, an idle node takes
 any byte with bit 7 set as a header and counts the next seven bytes as that
-frame. After ``ring_rst_n`` is released a node ignores ``ring_in`` for three
-``ring_clk`` edges, then waits for eight consecutive 0x00 bytes before it is in
-step again. A frame that was cut by the reset, or that starts in those cycles,
-is passed on unchanged and is not served. A node that is not in step passes every
-byte on unchanged.
+frame. A ring reset clears the node's port registers, so ``ring_out`` is 0x00
+during the reset. After the node's synchronised reset ends it ignores ``ring_in``
+for three ``ring_clk`` edges, then waits for eight consecutive 0x00 bytes before
+it is in step. A node that is not in step drives 0x00, so a frame that was cut
+by the reset, or that reaches a node before it is in step, is lost whole rather
+than served by the wrong node. The master sees such a frame never return.
 
 The served node asks the core for the access after byte 2, through a request and
 acknowledge pair of two-flop synchronisers, and writes bytes 6 and 7 on their
-way through. If the node sees the core in reset when byte 2 has arrived, it does
+way through. The core side performs the access in the first ``clk`` cycle in
+which the synchronised request toggle differs from the value it last saw: a read
+takes the register's value in that cycle, a write takes effect at the end of
+that cycle, and the acknowledge toggle changes at the end of that cycle. If the node sees the core in reset when byte 2 has arrived, it does
 not ask, and answers with status 0x02 at once. If the core goes into reset after
 the request, the core side still acknowledges, with status 0x02, and a write has
-no effect. The core side of the crossing is reset by ``ring_rst_n``, so no request
-stays pending across a core reset.
+no effect. The core side of the crossing is reset by the node's synchronised ring reset,
+passed into ``clk`` through a two-flop synchroniser, so it enters and leaves
+reset after the ring side and no request stays pending across either reset. A
+frame's header takes 18 ``ring_clk`` cycles from ``ring_in`` to ``ring_out``.
 
 Top registers
 -------------
@@ -320,8 +329,8 @@ period for its side of each port and the top 65%.
    * - ``slot_free``
      - out
      - 1
-     - pulses for one cycle when a slot's footprints are read and its
-       descriptor entry is free
+     - 1 for exactly one cycle when a slot's footprints are read and its
+       descriptor entry is free, whether or not the lane is held
    * - ``smp_valid``, ``smp_data``
      - out
      - 1, 10
@@ -348,8 +357,10 @@ Resets
 Each level synchronises ``rst_n`` and ``ring_rst_n`` itself. Both are asserted
 asynchronously, and every register that they reset sees them through two further
 flip-flops in its own clock, so that assertion and release both reach it on a
-clock edge. A reset therefore acts two ``clk`` edges after assertion and ends
-four edges after release.
+clock edge. With ``rst_n`` low from cycle c to cycle c+len-1, the internal reset
+is 1 in cycles c+2 to c+len+3, so registers are cleared at the end of cycle c+2,
+and the first cycle that runs normally is c+len+4. ``desc_ready``, ``ref_ready``
+and ``out_valid`` are 0 from cycle c+3 to c+len+4 at least.
 
 .. list-table::
    :header-rows: 1

@@ -182,9 +182,11 @@ phases, so phase p here is the standard's phase 2p:
    * - 15
      - 0, 4, 62, -2
 
-The same table is used at every scaling ratio. The standard's alternative
-filters for reference pictures scaled by more than 1.25 are not part of this
-unit, and the plan lists this as an open difference from the standard.
+The same table is used at every scaling ratio. Three parts of the standard are
+not in this unit and stand as open differences: the alternative luma filters for
+reference pictures scaled by more than 1.25, the half-sample luma filter that
+adaptive motion vector resolution selects, and the odd 1/32 chroma phases, since
+the plan gives every reference a 1/16 phase.
 
 The blend follows the standard's weighted sample prediction with BCW: ``w1`` is
 4, 5, 3, 10 or -2 for ``bcw`` 0 to 4, ``w0 = 8 - w1``, and the sample is
@@ -198,7 +200,8 @@ A horizontal result lies from -6,138 to 22,506 (the luma half-sample phase on
 0 and 1,023), so transpose entries are 16 bits signed. A vertical result can
 exceed 16 bits: at the half-sample phase on both axes, a reference that is 1,023
 wherever the product of the two taps is positive and 0 elsewhere gives
-``(88 * 22,506 + 24 * 6,138) / 64 = 33,247``. The most negative is -16,879.
+``(88 * 22,506 + 24 * 6,138) / 64 = 33,247``. The most negative is -16,880
+after the arithmetic shift.
 Vertical results are therefore 17 bits signed through ``vfilter``,
 ``align_queue`` and ``bcw_blend``, and the weighted sum is 22 bits signed.
 
@@ -255,7 +258,12 @@ In 4:2:0 at 1:1 a luma sub-block brings 2 x 10 bursts and a chroma sub-block
 2 x 6, so four luma and two chroma sub-blocks take 104 bursts and six descriptor
 loads, 18.3 bus cycles a sub-block. The broadcast bus can then carry 54.6
 sub-blocks (3,500 samples) per 1,000 cycles, and the workload run must show
-that the window port and the credit loop leave at least 2,986.
+that the window port and the credit loop leave at least 2,986. The bursts of each
+sub-block must alternate between the references: sent as all of one reference
+and then the other, each window needs a word every cycle and the figure falls to
+about 2,150. At 2:1 on both references a luma sub-block needs 43 bus cycles, so
+there the bus, not the lanes, sets the rate (about 1,500 samples per 1,000
+cycles).
 
 Each window port is single-ported. A footprint is read word by word, each word
 once, since consecutive rows share words: a 15x15 luma footprint takes 19 reads
@@ -289,9 +297,14 @@ Lane: bus and write path (``lane_ctrl``)
   ``bus_credit[r]`` is 1 in the next cycle, and if the burst index is the
   footprint's last (``bursts - 1``) the footprint is marked written at the end of
   that cycle.
-- A descriptor load clears the slot's written marks. Sub-block start clears the
-  slot's loaded mark in the cycle after the horizontal pass ends, when
-  ``slot_free`` pulses.
+- A descriptor load clears the slot's written marks. The slot's loaded mark is
+  cleared at the end of the advancing cycle in which the horizontal pass ends,
+  and ``slot_free`` is 1 in the next cycle only, whether or not the lane is then
+  held.
+- At a sub-block's start the sequencer copies what the vertical pass and the
+  blend need (``chroma``, ``bcw``, ``off_y``, ``step_y`` and each reference's
+  ring base) into registers of its own, since the slot can be reloaded and the
+  ring base advances before the vertical pass ends.
 
 The write credit loop is seven cycles: a burst sent in top cycle n reaches the
 lane's port register in n+3, its words are written at the ends of n+4 and n+5,
@@ -384,7 +397,8 @@ oldest sample into the ``smp_data`` register at the end of the cycle, with
 leave at the end of n+1.
 
 The hold register is loaded at the end of every cycle with 1 when ``lane_out``
-then holds three or four samples. A held lane does not advance, so no sample is
+holds three or four samples after that cycle's push and pop. A ``smp_credit``
+pulse held in the lane's port register in cycle m can be spent in m. A held lane does not advance, so no sample is
 pushed while the queue could overflow. Holding the whole lane keeps every
 latency of the schedule in advancing cycles, so the sub-block's cycle count and
 the 12-cycle bound below hold in advancing cycles under any output stall, and
@@ -394,7 +408,8 @@ The 12-cycle bound
 ~~~~~~~~~~~~~~~~~~
 
 Counted from the cycle in which the last footprint row that the first output row
-needs is read (``T + 60`` for luma), in advancing cycles:
+needs is read and aligned into the filter input register (``T + 60`` for luma,
+``T + 28`` for chroma), in advancing cycles:
 
 .. list-table::
    :header-rows: 1
@@ -429,8 +444,8 @@ needs is read (``T + 60`` for luma), in advancing cycles:
 
 The first sample is on ``smp_data`` in T+71, eleven cycles after the read, when
 ``lane_out`` holds a credit. An assertion in ``bipred_lane`` checks that the first
-sample of every sub-block is pushed into ``lane_out`` ten advancing cycles after
-that read.
+sample of every sub-block is pushed into ``lane_out`` at the end of the ninth
+advancing cycle after that read (T+69 for luma).
 
 Top: input ports (``desc_in``, ``burst_in``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,10 +470,11 @@ The dispatcher keeps for each lane the occupied slots (0 to 4), the next slot
 (0 to 8), and a turn pointer. In cycle n, with the head of the descriptor queue:
 
 - Malformed head: it is popped at the end of n, a discard entry with each
-  reference's burst count is pushed into both route queues, and ``desc_error``
-  is set. This needs room in both route queues.
+  reference's burst count (up to 54, so six bits) is pushed into both route
+  queues, and ``desc_error`` is set. This needs room in both route queues.
 - Otherwise the candidates are the lanes whose ``lane_mask`` bit is 1, with fewer
-  than four occupied slots and fewer than eight tags queued. If there is a
+  than four occupied slots and fewer than eight tags queued. Room and counts are
+  the values held in n; a pop in n does not make room in n. If there is a
   candidate and both route queues have room, the chosen lane is the candidate
   with the fewest occupied slots, and among those the first at or after the turn
   pointer in order 0 to 7. At the end of n: the broadcast stage-0 register takes
@@ -521,8 +537,9 @@ Each level synchronises ``rst_n`` and ``ring_rst_n`` in ``reset_sync``: two
 flip-flops with asynchronous assertion and release after two edges, then two
 plain flip-flops, so that every synchronous reset and clock-gate enable sees
 assertion and release on a clock edge. The core side of each ring crossing is
-reset by ``ring_rst_n`` synchronised to ``clk``, and the ring node sees the core
-reset through a ``sync_2ff`` on ``ring_clk``. ``lane_mask`` has its own reset, the
+reset by the ring node's synchronised reset passed into ``clk`` through a
+``sync_2ff``, and the ring node sees the core reset through a ``sync_2ff`` on
+``ring_clk``. ``lane_mask`` has its own reset, the
 two synchronised resets both asserted.
 
 Every other register uses synchronous reset or none, so every register can

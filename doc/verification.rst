@@ -87,9 +87,10 @@ cycle n.
      - watchdog: the run fails if it has not finished by this cycle
    * - ``D``
      - gap, descriptor (32 hex digits)
-     - the descriptor link raises ``desc_valid`` ``gap`` cycles after its previous
-       transfer (or after cycle 0, or after the release that starts its phase)
-       and holds it until the transfer
+     - the descriptor link raises ``desc_valid`` in cycle t + 1 + gap after its
+       previous transfer in cycle t, or in cycle gap for its first record, or in
+       cycle c + len + gap after a reset from cycle c for len cycles, and holds it
+       until the transfer
    * - ``B``
      - gap, ``ref_sel``, ``ref_last``, data (64 hex digits)
      - the same for the burst link
@@ -98,9 +99,9 @@ cycle n.
      - ``out_ready`` is 0 for ``length`` cycles from ``cycle``; it is 1 otherwise
    * - ``R``
      - cycle, length
-     - ``rst_n`` is 0 for ``length`` cycles from ``cycle``. The descriptor and
-       burst records after the next ``P`` record wait for the release; the
-       records before it that were not transferred by the reset are dropped.
+     - ``rst_n`` is 0 for ``length`` cycles from ``cycle``. From ``cycle`` on, the
+       links drop the records before the next ``P`` record that were not yet
+       transferred, and the records after it start as the ``D`` row says.
    * - ``P``
      -
      - phase boundary for the ``R`` record before it
@@ -116,7 +117,8 @@ cycle n.
    * - ``K``
      - tag (4 hex), cycles
      - the sub-block with this tag (in bits 15:3, row bits 0) has this many cycles
-       from its descriptor's transfer to its last row's transfer
+       from its descriptor's transfer to its last row's transfer (the difference
+       of the two cycle numbers). Tags are unique within a case.
    * - ``Q``
      - ring cycle, eight bytes (hex)
      - ``ring_out`` carries this frame, its header byte in that ring cycle
@@ -129,7 +131,7 @@ The bench compares every ``O`` record in order of its cycle, and fails on a row,
 tag or cycle that differs, on a row that is missing, and on a row that the case
 does not expect. It computes every sub-block's cycle count from what it saw and
 compares it with the ``K`` record. It checks that ``desc_ready``, ``ref_ready``
-and ``out_valid`` are 0 during every core reset, that no control output is
+and ``out_valid`` are 0 from cycle c+3 to c+len+4 of every core reset, that no control output is
 unknown after the first reset, and every ``Q`` frame byte for byte.
 
 The workload run also computes, from the rows it saw, the samples transferred per
