@@ -65,7 +65,7 @@ Units
      - weighted sum, rounding and clip
    * - lane
      - ``lane_out``
-     - four-sample queue, credit count and the ``smp_*`` register
+     - three-sample queue, credit count and the ``smp_*`` register
    * - both
      - ``ring_node``
      - one ring stage, frame parser and the request side of the crossing
@@ -231,8 +231,8 @@ Sizes
        ``24 - H`` is written no earlier than 199 cycles after the current
        start, after the current vertical pass has read its last row at 190
    * - lane output queue
-     - four samples
-     - the lane holds its pipeline when three are waiting
+     - three samples
+     - the lane holds its pipeline once three are waiting, so no push finds it full
    * - sample places at the top
      - 24 a lane
      - eight in the collector and two rows in the reorder buffer
@@ -389,7 +389,7 @@ vertical filter runs without a gap.
 Lane: output and hold (``lane_out``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``lane_out`` holds up to four samples and a credit count (24 after reset, one
+``lane_out`` holds up to three samples and a credit count (24 after reset, one
 spent a sample, eight returned by each ``smp_credit`` pulse in the port
 register). In every cycle in which it holds a sample and a credit, it loads the
 oldest sample into the ``smp_data`` register at the end of the cycle, with
@@ -397,7 +397,7 @@ oldest sample into the ``smp_data`` register at the end of the cycle, with
 leave at the end of n+1.
 
 The hold register is loaded at the end of every cycle with 1 when ``lane_out``
-holds three or four samples after that cycle's push and pop. A ``smp_credit``
+holds three samples after that cycle's push and pop. A ``smp_credit``
 pulse held in the lane's port register in cycle m can be spent in m. A held lane does not advance, so no sample is
 pushed while the queue could overflow. Holding the whole lane keeps every
 latency of the schedule in advancing cycles, so the sub-block's cycle count and
