@@ -1,0 +1,71 @@
+module bcast
+  import bipred_pkg::*;
+(
+  input  logic             clk,
+  input  logic             core_reset,
+  input  logic             test_enable,
+  input  logic [LANES-1:0] send_valid,
+  input  logic [1:0]       send_cmd,
+  input  logic [6:0]       send_addr,
+  input  logic             send_descriptor,
+  input  logic [127:0]     descriptor,
+  input  logic [255:0]     burst,
+  output logic [LANES-1:0] bus_valid,
+  output logic [1:0]       bus_cmd,
+  output logic [6:0]       bus_addr,
+  output logic [255:0]     bus_data
+);
+
+  logic             stage_clk;
+  logic [LANES-1:0] stage_valid;
+  logic [1:0]       stage_cmd;
+  logic [6:0]       stage_addr;
+  logic [255:0]     stage_data;
+  logic             centre_clk;
+
+  // stage 0; on a descriptor load, bits 255:128 carry whatever the burst head holds
+  clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(send_valid != '0 || core_reset),
+    .test_enable(test_enable),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_cmd <= send_cmd;
+    stage_addr <= send_addr;
+    stage_data[255:128] <= burst[255:128];
+    stage_data[127:0] <= send_descriptor ? descriptor : burst[127:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= send_valid;
+    end
+  end
+
+  // centre register, drives every lane
+  clock_gate u_centre_gate (
+    .clk(clk),
+    .enable(stage_valid != '0 || core_reset),
+    .test_enable(test_enable),
+    .gated_clk(centre_clk)
+  );
+
+  always_ff @(posedge centre_clk) begin
+    bus_cmd <= stage_cmd;
+    bus_addr <= stage_addr;
+    bus_data <= stage_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      bus_valid <= '0;
+    end else begin
+      bus_valid <= stage_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,144 @@
+module burst_in (
+  input  logic         clk,
+  input  logic         core_reset,
+  input  logic         test_enable,
+  input  logic         ref_valid,
+  output logic         ref_ready,
+  input  logic [255:0] ref_data,
+  input  logic         ref_sel,
+  input  logic         ref_last,
+  input  logic         pop,
+  output logic         head_valid,
+  output logic [255:0] head_data,
+  output logic         head_reference,
+  output logic         head_last
+);
+
+  logic              transfer;
+  logic              port_clk;
+  logic              port_valid;
+  logic [255:0]      port_data;
+  logic [1:0]        port_flags;
+  logic [1:0]        write_pointer;
+  logic [1:0]        read_pointer;
+  logic [2:0][255:0] entry;
+  logic [2:0]        fill;
+  logic [2:0]        fill_next;
+  logic [2:0]        filled_next;
+  logic [2:0][1:0]   flags;
+
+  // port register
+  assign transfer = ref_valid && ref_ready;
+
+  clock_gate u_port_gate (
+    .clk(clk),
+    .enable(transfer || core_reset),
+    .test_enable(test_enable),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= ref_data;
+    port_flags <= {ref_last, ref_sel};
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= transfer;
+    end
+  end
+
+  // The skid buffer has three entries. Ready is count + port <= 2, so a fourth burst never arrives.
+  for (genvar index = 0; index < 3; index++) begin : g_entry
+    logic         entry_load;
+    logic         entry_clk;
+    logic [255:0] value;
+
+    assign entry_load = port_valid && write_pointer == index;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_load || core_reset),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= port_data;
+    end
+
+    assign entry[index] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+    end else begin
+      if (port_valid) begin
+        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+      end
+    end
+  end
+
+  // The reference and last flags also move through a small queue with its head at entry 0, which keeps them off the read multiplexer in the routing path. fill is a thermometer code of the bursts held.
+  assign fill_next = pop ? {1'b0, fill[2:1]} : fill;
+  assign filled_next = port_valid ? {fill_next[1:0], 1'b1} : fill_next;
+
+  for (genvar index = 0; index < 3; index++) begin : g_flags
+    logic       take_push;
+    logic [1:0] value;
+
+    if (index == 0) begin : g_first
+      assign take_push = port_valid && !fill_next[0];
+    end else begin : g_other
+      assign take_push = port_valid && fill_next[index-1] && !fill_next[index];
+    end
+
+    if (index == 2) begin : g_last
+      always_ff @(posedge clk) begin
+        if (take_push) begin
+          value <= port_flags;
+        end
+      end
+    end else begin : g_inner
+      always_ff @(posedge clk) begin
+        if (take_push || (pop && fill[index+1])) begin
+          value <= fill[index+1] ? flags[index+1] : port_flags;
+        end
+      end
+    end
+
+    assign flags[index] = value;
+  end
+
+  // ready while the buffer and the port register hold at most two
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      fill <= 3'd0;
+      ref_ready <= 1'b0;
+    end else begin
+      fill <= filled_next;
+      ref_ready <= !(filled_next[2] || (filled_next[1] && transfer));
+    end
+  end
+
+  // head
+  assign head_valid = fill[0];
+  assign head_data = entry[read_pointer];
+  assign head_reference = flags[0][0];
+  assign head_last = flags[0][1];
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(port_valid && fill_next[2]));
+      assert (!pop || head_valid);
+    end
+  end
+
+endmodule
