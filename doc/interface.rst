@@ -287,7 +287,7 @@ Lane registers
    * - 0x01
      - ``lane_count``
      - read
-     - sub-blocks completed since the core reset, modulo 256
+     - sub-blocks whose vertical pass has ended since the core reset, modulo 256
 
 Other addresses read 0x00. Writes to a lane complete with status 0x01 and have no
 effect.

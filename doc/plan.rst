@@ -301,10 +301,12 @@ Lane: bus and write path (``lane_ctrl``)
   cleared at the end of the advancing cycle in which the horizontal pass ends,
   and ``slot_free`` is 1 in the next cycle only, whether or not the lane is then
   held.
-- At a sub-block's start the sequencer copies what the vertical pass and the
-  blend need (``chroma``, ``bcw``, ``off_y``, ``step_y`` and each reference's
-  ring base) into registers of its own, since the slot can be reloaded and the
-  ring base advances before the vertical pass ends.
+- Two cycles before a sub-block's vertical pass starts (T+D-2) the sequencer
+  copies what that pass needs (``chroma``, ``off_y``, ``step_y`` and each
+  reference's ring base) into registers of its own, since the slot can be
+  reloaded and the ring base advances before the pass ends; a copy taken at T
+  would overwrite the previous pass's. ``bcw`` travels down the pipeline with
+  each sample.
 
 The write credit loop is seven cycles: a burst sent in top cycle n reaches the
 lane's port register in n+3, its words are written at the ends of n+4 and n+5,
@@ -344,8 +346,12 @@ the same T. For reference r, with footprint width W and height H:
   issues nothing for rows H and above. The slot's ``slot_free`` pulse is in the
   cycle after the last cycle of the horizontal pass.
 - Transpose rows are used as a ring: the sub-block's row y of reference r is ring
-  row ``(base_r + y) mod 24``, and ``base_r`` advances by that reference's H at
-  each sub-block start.
+  row ``(base_r + y) mod 24``, where a sub-block's ``base_r`` is the previous
+  sub-block's plus the previous sub-block's H for that reference.
+- ``row_align`` loads the three words that hold the row into a 33-sample filter
+  input register, and ``hfilter`` adds the row's offset within them to each
+  column's tap position, so the macro-to-register cycle is a single select.
+  Chroma uses taps 2 to 5 of the eight, and the unused taps are masked.
 
 Lane: vertical pass and blend (``vfilter``, ``align_queue``, ``bcw_blend``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
