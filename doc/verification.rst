@@ -25,37 +25,44 @@ Runs
        ``FIGURE samples_per_kcycle N``
      - 8K60 throughput (R1, R2, R5), power activity
    * - ``scaling``
-     - every step from 1:8 to 2:1 on each reference, back-to-back sub-blocks
+     - every step from 1:8 to 2:1 on each reference, back-to-back sub-blocks,
+       two lanes at a time with each pair in turn, ``lane_count`` of every lane
      - start rule and 12-cycle bound (R3)
    * - ``edges``
      - sharp edges and full-range samples, the two-dimensional pattern at the
-       half-sample phase and its inverse
+       half-sample phase and its inverse, footprints whose last sample position
+       lies one below or on a whole sample
      - intermediate widths (R4)
    * - ``stalls``
      - random gaps on both input links and random ``out_ready``
      - valid/ready and credits
    * - ``outhold``
-     - ``out_ready`` low for long stretches with back-to-back sub-blocks
+     - ``out_ready`` low for long stretches with back-to-back sub-blocks,
+       ``lane_status`` of every lane while held, ``out_ready`` high one cycle in
+       four for a stretch, ``lane_count`` of every lane
      - lane hold and the cycle count under stalls
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, with the output held back and credits
        outstanding, then traffic with a transfer in the first cycle allowed
      - R6
    * - ``ring_core_reset``
-     - ring reads and writes before, during and across a core reset
+     - ring reads and writes before, during and across a core reset,
+       ``lane_count`` of every lane, addresses with no register, a write to a lane
      - R7
    * - ``ring_reset``
      - ``ring_rst_n`` alone in mid-traffic, frames starting in each of the first
-       three ``ring_clk`` cycles after its release
+       three ``ring_clk`` cycles after its release, ``lane_count`` of every lane
      - R8
    * - ``mask``
-     - lane enable changes in mid-traffic
+     - lane enable changes in mid-traffic, descriptors parked in four lanes,
+       ``lane_status`` and ``lane_count`` of every lane
      - dispatch to enabled lanes only
    * - ``malformed``
      - malformed descriptors and ``ref_last`` on the wrong burst
      - drop, discard and status bits
    * - ``portbusy``
-     - small footprints arriving while the lane reads its windows
+     - footprints arriving while the lane reads its windows, each lane pair in
+       turn
      - window port shared by reads and writes (R1)
 
 Case files

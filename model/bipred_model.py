@@ -786,6 +786,8 @@ class RingNode:
                 zeros = min(self.zeros + 1, IDLE_BYTES)
             update['zeros'] = zeros
             update['in_step'] = zeros >= IDLE_BYTES
+            # out of step, the node drives idle so that no frame reaches a node downstream unserved
+            out_byte = 0
         elif self.index == 0:
             if byte & 0x80:
                 update['index'] = 1

@@ -15,8 +15,18 @@ END_MARGIN = 30
 WATCHDOG_MARGIN = 500
 WORKLOAD_GROUPS = 50
 FIRST_FRAME = 30
+LANE_PAIRS = (0x24, 0x81, 0x42, 0x18)
+HELD_STALL = 1600
+HELD_OUTPUT = (2800, 3300)
+WIDE_STEPS = (1792, 1600)
+# The last sample position, offset + 7 * step, ends one below a whole sample with offset 0 and exactly on one with
+# offset 1023, so a stuck bit of either operand changes a footprint's size.
+SIZE_EDGES = ((0, 585), (1023, 439), (0, 1609), (1023, 1463))
 STEPS = (128, 192, 256, 384, 512, 640, 768, 896, 1024, 1152, 1280, 1536, 1792, 2048)
 TOP = 0
+LANE_HOPS = tuple(range(1, model.LANES + 1))
+FRAME_SPACING = 16
+STEADY_MARGIN = 80
 
 # points that the specification leaves open; a run whose outcome changes under any of them is rejected
 OPEN_READINGS = (
@@ -140,6 +150,29 @@ class Case:
         while request_cycle(ring_cycle, hop) <= result.end_cycle + QUIET_MARGIN:
             ring_cycle += 1
         return ring_cycle
+
+    # reads of one register in every lane once the unit is idle, one frame after another
+    def sweep(self, address, hops=LANE_HOPS):
+        ring_cycle = self.idle_ring_cycle(hops[0])
+        for hop in hops:
+            self.read(ring_cycle, hop, address)
+            ring_cycle += FRAME_SPACING
+        return ring_cycle
+
+    # a read timed into a stretch in which the lane's registers hold still at a value other than 0, such as a held lane
+    def steady_read(self, earliest, hop, address):
+        result = self.probe()
+        lane = hop - 1
+        ring_cycle = max([earliest, FIRST_FRAME] + [start + FRAME_SPACING for start, _ in self.frames])
+        while True:
+            centre = request_cycle(ring_cycle, hop)
+            window = range(centre - STEADY_MARGIN, centre + STEADY_MARGIN)
+            assert centre + STEADY_MARGIN < result.end_cycle, f'{self.name}: no steady stretch for hop {hop}'
+            values = {result.lane_log[n][lane] for n in window}
+            if len(values) == 1 and values.pop()[address] != 0:
+                self.read(ring_cycle, hop, address)
+                return ring_cycle
+            ring_cycle += 1
 
     def core_reset(self, cycle, length):
         self.resets.append((cycle, length))
@@ -336,9 +369,16 @@ def masked_start(case, mask, ring_cycle=FIRST_FRAME):
     return request_cycle(ring_cycle, TOP) + QUIET_MARGIN + 10
 
 
+# a lane mask write in a pause of the descriptor link, so that no dispatch meets it
+def switch_lanes(case, mask):
+    ring_cycle = case.quiet_ring_cycle()
+    case.write(ring_cycle, TOP, 0x00, mask)
+    case.resume(request_cycle(ring_cycle, TOP) + QUIET_MARGIN + 10)
+
+
 def scaling():
     case = Case('scaling', 3)
-    start = masked_start(case, 0x24)
+    start = masked_start(case, LANE_PAIRS[0])
     count = len(STEPS)
     specials = (((128, 128), (128, 128)), ((2048, 2048), (2048, 2048)), ((2048, 128), (128, 2048)),
                 ((128, 2048), (2048, 128)))
@@ -351,11 +391,16 @@ def scaling():
     for _ in range(4):
         plan.append(((case.random.randint(128, 2048), case.random.randint(128, 2048)),
                      (case.random.randint(128, 2048), case.random.randint(128, 2048))))
+    # two lanes at a time keep the sub-blocks back to back, and every lane takes its turn
+    group = -(-len(plan) // len(LANE_PAIRS))
     for index, (step_x, step_y) in enumerate(plan):
         first = index == 0
+        if index > 0 and index % group == 0:
+            switch_lanes(case, LANE_PAIRS[index // group])
         chroma = int(index % 4 == 3)
         case.add(chroma, step_x=step_x, step_y=step_y, desc_gap=start if first else 1,
                  burst_gap=start if first else 1)
+    case.sweep(0x01)
     return case
 
 
@@ -422,6 +467,12 @@ def edges():
                  offset_x=offset, offset_y=offset,
                  footprints=pattern_footprints(case, spec['first'], spec['second']),
                  desc_gap=0 if first else 1, burst_gap=0 if first else 1)
+
+    # footprint sizes at the edge of their formula, eight of each spread over the lanes
+    for index, (offset, step) in enumerate(SIZE_EDGES):
+        for _ in range(model.LANES):
+            case.add(index % 2, step_x=(step, step), step_y=(step, step), offset_x=(offset, offset),
+                     offset_y=(offset, offset))
     return case
 
 
@@ -448,12 +499,27 @@ def stalls():
 
 def outhold():
     case = Case('outhold', 6)
-    for _ in range(14):
+    for group in range(14):
         for chroma in (0, 0, 0, 0, 1, 1):
             first = not case.phases[0].descriptors
-            case.add(chroma, desc_gap=0 if first else 1, burst_gap=0 if first else 1)
-    for cycle, length in ((250, 300), (800, 150), (1150, 500), (1900, 40), (1960, 40), (2100, 250)):
+            # wide luma rows in the later groups span three words
+            step_x = WIDE_STEPS if group >= 7 and not chroma else (1024, 1024)
+            case.add(chroma, step_x=step_x, desc_gap=0 if first else 1, burst_gap=0 if first else 1)
+    held = 1150
+    for cycle, length in ((250, 300), (800, 150), (held, HELD_STALL)):
         case.stall(cycle, length)
+
+    # out_ready 1 one cycle in four, so every lane holds and resumes many times
+    for cycle in range(HELD_OUTPUT[0], HELD_OUTPUT[1], 4):
+        case.stall(cycle, 3)
+    for cycle, length in ((3400, 40), (3460, 40), (3600, 250)):
+        case.stall(cycle, length)
+
+    # lane_status of every lane while the long stall holds it, then the completed counts
+    ring_cycle = held // 10
+    for hop in LANE_HOPS:
+        ring_cycle = case.steady_read(ring_cycle, hop, 0x00)
+    case.sweep(0x01)
     return case
 
 
@@ -521,11 +587,17 @@ def ring_core_reset():
     for index in range(14):
         case.add((0, 0, 1)[index % 3], desc_gap=case.random.randint(12, 20), burst_gap=1)
 
-    # completed counts since the reset
-    ring_cycle = case.idle_ring_cycle(1)
-    for hop in (1, 5, 8):
-        case.read(ring_cycle, hop, 0x01)
-        ring_cycle += 16
+    # completed counts since the reset, every lane
+    ring_cycle = case.sweep(0x01)
+
+    # addresses with no register read 0x00, and writes to them or to a lane change nothing
+    for hop, address, data in ((TOP, 0x05, 0xAA), (TOP, 0x05, None), (TOP, 0x00, None), (2, 0x01, 0x55),
+                               (2, 0x01, None), (6, 0x03, None)):
+        if data is None:
+            case.read(ring_cycle, hop, address)
+        else:
+            case.write(ring_cycle, hop, address, data)
+        ring_cycle += FRAME_SPACING
     return case
 
 
@@ -546,6 +618,7 @@ def ring_reset():
         case.read(release + 30, TOP, 0x00)
     case.read(262, 12, 0x00)
     case.read(278, TOP, 0x01)
+    case.sweep(0x01)
     return case
 
 
@@ -565,16 +638,17 @@ def mask():
         for index in range(count):
             case.add(kinds[index % 6])
 
-    # descriptors with no bursts stay in their slots, which lane_status shows
+    # descriptors with no bursts stay in their slots, which lane_status shows, up to the route queues' eight
     ring_cycle = case.idle_ring_cycle()
-    case.write(ring_cycle, TOP, 0x00, 0x03)
+    case.write(ring_cycle, TOP, 0x00, 0x10)
     case.resume(request_cycle(ring_cycle, TOP) + QUIET_MARGIN + 10)
-    for index in range(5):
+    for index in range(model.SLOTS):
         case.add(0, bursts=False)
-    ring_cycle = case.idle_ring_cycle(3)
-    for hop, address in ((1, 0x00), (2, 0x00), (3, 0x00), (1, 0x01)):
-        case.read(ring_cycle, hop, address)
-        ring_cycle += 16
+    switch_lanes(case, 0x0B)
+    for index in range(model.ROUTE_ENTRIES - model.SLOTS):
+        case.add(index % 2, bursts=False)
+    case.sweep(0x00)
+    case.sweep(0x01)
     return case
 
 
@@ -626,14 +700,17 @@ def malformed():
 
 def portbusy():
     case = Case('portbusy', 12)
-    start = masked_start(case, 0x81)
+    start = masked_start(case, LANE_PAIRS[0])
     big = dict(step_x=(2048, 2048), step_y=(2048, 2048))
     small = dict(step_x=(128, 128), step_y=(128, 128))
     medium = dict(step_x=(1024, 1024), step_y=(1024, 1024))
-    plan = ((0, big), (0, small), (0, small), (1, small), (0, big), (1, small), (0, medium), (0, small))
+    plan = ((0, big), (0, big), (0, small), (1, small), (0, small), (1, small), (0, medium), (0, small))
     for index in range(32):
         chroma, steps = plan[index % len(plan)]
         first = index == 0
+        # every lane pair in turn
+        if index > 0 and index % len(plan) == 0:
+            switch_lanes(case, LANE_PAIRS[index // len(plan)])
         case.add(chroma, desc_gap=start if first else 1, burst_gap=start if first else 1, **steps)
     return case
 
