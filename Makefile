@@ -1,0 +1,107 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+THREADS ?= 8
+RTL_DIR ?= $(CURDIR)/rtl
+BUILD := $(CURDIR)/build
+KIT := $(BUILD)/platform/asap7
+
+# the platform's list plus DFFHQx4, which has no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+LANE_WORK := $(BUILD)/flow/lane
+LANE_PLAN := $(LANE_WORK)/floorplan
+LANE_RESULTS := $(LANE_WORK)/results/asap7/bipred_lane/base
+LANE_VIEWS := $(LANE_WORK)/views
+TOP_WORK := $(BUILD)/flow/top
+TOP_PLAN := $(TOP_WORK)/floorplan
+TOP_RESULTS := $(TOP_WORK)/results/asap7/bipred/base
+
+ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory PLATFORM_DIR=$(KIT) PROJECT=$(CURDIR) \
+	RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOORPLAN_DIR=$(LANE_PLAN)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOORPLAN_DIR=$(TOP_PLAN) \
+	LANE_VIEWS=$(LANE_VIEWS)
+
+.PHONY: help kit lane-plan lane-synth lane-floorplan lane-place lane-views top-plan top-synth top-floorplan top-place \
+	check-floorplan early-lane early-top bench lock ci clean-lane clean-top
+
+help:
+	@echo "make kit              run-time ASAP7 platform without the withdrawn macro"
+	@echo "make lane-place       lane through detailed placement, ending in the flow's gate"
+	@echo "make lane-views       lane abstract and timing views from the placed lane"
+	@echo "make top-place        top through detailed placement, on the lane's views"
+	@echo "make check-floorplan  placed lane against the floorplan and scan targets"
+	@echo "make early-lane       signoff --early on the placed lane"
+	@echo "make early-top        signoff --early on the top's synthesised netlist"
+	@echo "make bench            signoff lock, design and bench on both levels"
+	@echo "make ci               what CI runs"
+
+# kit, with a stamp beside it because the copy keeps the platform's file dates
+kit: $(KIT).stamp
+
+$(KIT).stamp: scripts/kit_setup.py
+	$(PYTHON) scripts/kit_setup.py --dest $(KIT)
+	touch $@
+
+# lane
+lane-plan:
+	$(PYTHON) flow/floorplan.py lane $(LANE_PLAN)
+
+lane-synth: kit lane-plan
+	$(LANE_FLOW) synth
+
+lane-floorplan: lane-synth
+	$(LANE_FLOW) floorplan
+
+lane-place: lane-floorplan
+	$(LANE_FLOW) place
+
+lane-views: lane-place
+	$(MAKE) --no-print-directory $(LANE_VIEWS)/bipred_lane.lef
+
+# views are written one corner a session, slow last since it also writes the abstract
+$(LANE_VIEWS)/bipred_lane.lef: $(LANE_RESULTS)/3_place.odb flow/lane/views.tcl constraints/bipred_lane_func.sdc
+	for corner in typical fast slow; do \
+		$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lane/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner LANE_VIEWS=$(LANE_VIEWS) || exit 1; \
+	done
+
+# top
+top-plan:
+	$(PYTHON) flow/floorplan.py top $(TOP_PLAN)
+
+top-synth: kit lane-views top-plan
+	$(TOP_FLOW) synth
+
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+
+# checks
+check-floorplan: lane-place
+	$(PYTHON) scripts/check_floorplan.py --plan $(LANE_PLAN)/plan.json --config flow/lane/config.mk \
+		--odb $(LANE_RESULTS)/3_place.odb --stage placed
+
+early-lane: lane-place
+	signoff run signoff/bipred_lane.toml --early $(LANE_RESULTS)/3_place.odb
+
+early-top: top-synth
+	signoff run signoff/bipred.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+bench: kit
+	signoff run signoff/bipred_lane.toml --only lock,design,bench
+	signoff run signoff/bipred.toml --only lock,design,bench
+
+lock:
+	signoff lock
+
+ci:
+	bash .ci/run
+
+clean-lane:
+	rm -rf $(LANE_WORK)
+
+clean-top:
+	rm -rf $(TOP_WORK)

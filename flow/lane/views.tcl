@@ -1,0 +1,59 @@
+# timing view and abstract of the placed lane, one corner a session
+# With several corners loaded, write_timing_model gives every view the slow corner's clock-to-output, which hides hold misses at the top.
+set corner $::env(VIEW_CORNER)
+set out $::env(LANE_VIEWS)
+file mkdir $out
+
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# the port driver stays out of the views, since write_timing_model would count it into every arc
+set source [open $::env(BIPRED_SDC)]
+set text [read $source]
+close $source
+set view_sdc $out/bipred_lane_views.sdc
+set sink [open $view_sdc w]
+puts $sink [regsub -all -line {^\s*set_driving_cell\s.*$} $text {}]
+close $sink
+read_sdc $view_sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name bipred_lane_$corner -cell_name bipred_lane $out/bipred_lane_$corner.lib
+
+# abstract, closed on M1 to M5 and on M6 outside the reserved bands
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/bipred_lane.lef
+  set die [ord::get_die_area]
+  lassign $die left bottom right top
+  set obstruction "  OBS\n"
+  foreach layer {M1 M2 M3 M4 M5} {
+    append obstruction "    LAYER $layer ;\n      RECT $left $bottom $right $top ;\n"
+  }
+  append obstruction "    LAYER M6 ;\n"
+  set low $bottom
+  set bands {}
+  foreach obs [[ord::get_db_block] getObstructions] {
+    set box [$obs getBBox]
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      lappend bands [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  foreach band [lsort -real -index 0 $bands] {
+    lassign $band band_low band_high
+    append obstruction "      RECT $left $low $right $band_low ;\n"
+    set low $band_high
+  }
+  append obstruction "      RECT $left $low $right $top ;\n  END\n"
+  set source [open $out/bipred_lane.lef]
+  set lef [read $source]
+  close $source
+  if {![regsub {  OBS\n.*?  END\n(END bipred_lane)} $lef "$obstruction\\1" lef]} {
+    error "views: the abstract has no obstruction section"
+  }
+  set sink [open $out/bipred_lane.lef w]
+  puts -nonewline $sink $lef
+  close $sink
+}
