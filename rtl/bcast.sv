@@ -20,10 +20,14 @@ module bcast
   logic [LANES-1:0] stage_valid;
   logic [1:0]       stage_cmd;
   logic [6:0]       stage_addr;
-  logic [255:0]     stage_data;
+  logic             stage_is_descriptor;
+  logic [127:0]     stage_descriptor;
+  logic [255:0]     stage_burst;
   logic             centre_clk;
 
-  // stage 0; on a descriptor load, bits 255:128 carry whatever the burst head holds
+  // stage 0
+  // The descriptor and the burst head are both taken, and the centre register picks one. The load decision then
+  // drives a single register, not the select of 128 multiplexers.
   clock_gate u_stage_gate (
     .clk(clk),
     .enable(send_valid != '0 || core_reset),
@@ -34,8 +38,9 @@ module bcast
   always_ff @(posedge stage_clk) begin
     stage_cmd <= send_cmd;
     stage_addr <= send_addr;
-    stage_data[255:128] <= burst[255:128];
-    stage_data[127:0] <= send_descriptor ? descriptor : burst[127:0];
+    stage_is_descriptor <= send_descriptor;
+    stage_descriptor <= descriptor;
+    stage_burst <= burst;
   end
 
   always_ff @(posedge clk) begin
@@ -46,7 +51,7 @@ module bcast
     end
   end
 
-  // centre register, drives every lane
+  // centre register, drives every lane; on a descriptor load bits 255:128 carry whatever the burst head held
   clock_gate u_centre_gate (
     .clk(clk),
     .enable(stage_valid != '0 || core_reset),
@@ -57,7 +62,8 @@ module bcast
   always_ff @(posedge centre_clk) begin
     bus_cmd <= stage_cmd;
     bus_addr <= stage_addr;
-    bus_data <= stage_data;
+    bus_data[255:128] <= stage_burst[255:128];
+    bus_data[127:0] <= stage_is_descriptor ? stage_descriptor : stage_burst[127:0];
   end
 
   always_ff @(posedge clk) begin

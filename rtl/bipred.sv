@@ -39,12 +39,14 @@ module bipred
   logic             status_write;
   logic [1:0]       status_clear;
   logic [LANES-1:0] lane_mask;
+  logic [LANES-1:0] lane_mask_next;
   logic [1:0]       status;
 
   logic            desc_head_valid;
   logic [127:0]    desc_head_descriptor;
   logic            desc_head_malformed;
   logic [1:0][5:0] desc_head_bursts;
+  logic [1:0]      desc_head_single;
   logic            desc_pop;
   logic            burst_head_valid;
   logic [255:0]    burst_head_data;
@@ -69,7 +71,7 @@ module bipred
   logic [LANES-1:0][9:0]  smp_data;
   logic [LANES-1:0]       smp_credit;
   logic [LANES-1:0]       tag_push;
-  logic [LANES-1:0]       tag_room;
+  logic [LANES-1:0]       tag_pop;
   logic [LANES-1:0]       row_room;
   logic [LANES-1:0]       row_push;
   logic [LANES-1:0][95:0] row;
@@ -122,12 +124,10 @@ module bipred
   assign status_clear = status_write ? reg_wdata[1:0] : 2'b00;
 
   // lane_mask is set only at power-up, when both resets are asserted
+  assign lane_mask_next = (core_reset && crossing_reset) ? '1 : (mask_write ? reg_wdata : lane_mask);
+
   always_ff @(posedge clk) begin
-    if (core_reset && crossing_reset) begin
-      lane_mask <= '1;
-    end else if (mask_write) begin
-      lane_mask <= reg_wdata;
-    end
+    lane_mask <= lane_mask_next;
   end
 
   // a bit set by the core in the cycle of its clear stays set
@@ -159,7 +159,8 @@ module bipred
     .head_valid(desc_head_valid),
     .head_descriptor(desc_head_descriptor),
     .head_malformed(desc_head_malformed),
-    .head_bursts(desc_head_bursts)
+    .head_bursts(desc_head_bursts),
+    .head_single(desc_head_single)
   );
 
   burst_in u_burst_in (
@@ -183,10 +184,11 @@ module bipred
     .clk(clk),
     .core_reset(core_reset),
     .test_enable(test_enable),
-    .lane_mask(lane_mask),
+    .lane_mask_next(lane_mask_next),
     .desc_head_valid(desc_head_valid),
     .desc_head_malformed(desc_head_malformed),
     .desc_head_bursts(desc_head_bursts),
+    .desc_head_single(desc_head_single),
     .desc_pop(desc_pop),
     .burst_head_valid(burst_head_valid),
     .burst_head_reference(burst_head_reference),
@@ -194,7 +196,7 @@ module bipred
     .burst_pop(burst_pop),
     .bus_credit(bus_credit),
     .slot_free(slot_free),
-    .tag_room(tag_room),
+    .tag_pop(tag_pop),
     .tag_push(tag_push),
     .send_valid(send_valid),
     .send_cmd(send_cmd),
@@ -230,7 +232,7 @@ module bipred
       .smp_data(smp_data[lane]),
       .tag_push(tag_push[lane]),
       .tag(desc_head_descriptor[12:0]),
-      .tag_room(tag_room[lane]),
+      .tag_pop(tag_pop[lane]),
       .row_room(row_room[lane]),
       .row_push(row_push[lane]),
       .row_data(row[lane][79:0]),

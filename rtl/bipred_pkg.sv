@@ -54,10 +54,11 @@ package bipred_pkg;
   endfunction
 
   // footprint width or height: ((offset + 7 step) >> 10) + taps
+  // The taps are added below the shift, so that the whole sum is one carry-save tree and one adder.
   function automatic logic [5:0] footprint_span(input logic [9:0] offset, input logic [11:0] step, input logic chroma);
     logic [15:0] last_position;
-    last_position = {6'd0, offset} + ({1'b0, step, 3'd0} - {4'd0, step});
-    return last_position[15:10] + (chroma ? 6'd4 : 6'd8);
+    last_position = {6'd0, offset} + {1'b0, step, 3'd0} - {4'd0, step} + (chroma ? 16'd4096 : 16'd8192);
+    return last_position[15:10];
   endfunction
 
   // bursts of a footprint: ceil(ceil(W * H / 12) / 2) = ceil(W * H / 24)

@@ -23,8 +23,10 @@ module burst_in (
   logic [1:0]        read_pointer;
   logic [2:0][255:0] entry;
   logic [2:0]        fill;
-  logic [2:0]        fill_next;
-  logic [2:0]        filled_next;
+  logic [2:0]        hold_filled;
+  logic [2:0]        pop_filled;
+  logic              hold_ready;
+  logic              pop_ready;
   logic [2:0][1:0]   flags;
 
   // port register
@@ -87,44 +89,53 @@ module burst_in (
   end
 
   // The reference and last flags also move through a small queue with its head at entry 0, which keeps them off the read multiplexer in the routing path. fill is a thermometer code of the bursts held.
-  assign fill_next = pop ? {1'b0, fill[2:1]} : fill;
-  assign filled_next = port_valid ? {fill_next[1:0], 1'b1} : fill_next;
-
+  // Each load enable and the ready are worked out for both outcomes of the pop, which then selects one.
   for (genvar index = 0; index < 3; index++) begin : g_flags
-    logic       take_push;
+    logic       hold_load;
+    logic       pop_load;
+    logic       above;
     logic [1:0] value;
+    logic [1:0] value_next;
 
     if (index == 0) begin : g_first
-      assign take_push = port_valid && !fill_next[0];
+      assign hold_load = port_valid && !fill[0];
     end else begin : g_other
-      assign take_push = port_valid && fill_next[index-1] && !fill_next[index];
+      assign hold_load = port_valid && fill[index-1] && !fill[index];
     end
 
     if (index == 2) begin : g_last
-      always_ff @(posedge clk) begin
-        if (take_push) begin
-          value <= port_flags;
-        end
-      end
+      assign above = 1'b0;
+      assign value_next = port_flags;
     end else begin : g_inner
-      always_ff @(posedge clk) begin
-        if (take_push || (pop && fill[index+1])) begin
-          value <= fill[index+1] ? flags[index+1] : port_flags;
-        end
+      assign above = fill[index+1];
+      assign value_next = above ? flags[index+1] : port_flags;
+    end
+
+    assign pop_load = above || (port_valid && fill[index]);
+
+    always_ff @(posedge clk) begin
+      if (pop ? pop_load : hold_load) begin
+        value <= value_next;
       end
     end
 
     assign flags[index] = value;
   end
 
+  assign hold_filled = port_valid ? {fill[1:0], 1'b1} : fill;
+  assign pop_filled = port_valid ? fill : {1'b0, fill[2:1]};
+
   // ready while the buffer and the port register hold at most two
+  assign hold_ready = !(hold_filled[2] || (hold_filled[1] && transfer));
+  assign pop_ready = !(pop_filled[2] || (pop_filled[1] && transfer));
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       fill <= 3'd0;
       ref_ready <= 1'b0;
     end else begin
-      fill <= filled_next;
-      ref_ready <= !(filled_next[2] || (filled_next[1] && transfer));
+      fill <= pop ? pop_filled : hold_filled;
+      ref_ready <= pop ? pop_ready : hold_ready;
     end
   end
 
@@ -136,7 +147,7 @@ module burst_in (
 
   always_ff @(posedge clk) begin
     if (!core_reset) begin
-      assert (!(port_valid && fill_next[2]));
+      assert (!(port_valid && !pop && fill[2]));
       assert (!pop || head_valid);
     end
   end

@@ -6,7 +6,7 @@ module collect (
   input  logic [9:0]  smp_data,
   input  logic        tag_push,
   input  logic [12:0] tag,
-  output logic        tag_room,
+  output logic        tag_pop,
   input  logic        row_room,
   output logic        row_push,
   output logic [79:0] row_data,
@@ -19,11 +19,9 @@ module collect (
   logic [3:0]       count;
   logic             full;
   logic [2:0]       row_number;
-  logic             tag_pop;
   logic [7:0][12:0] tag_entry;
   logic [2:0]       tag_write_pointer;
   logic [2:0]       tag_read_pointer;
-  logic [7:0]       tag_fill;
 
   // port register
   always_ff @(posedge clk) begin
@@ -63,7 +61,7 @@ module collect (
     end
   end
 
-  // tag queue; tag_fill is a thermometer code of the tags held
+  // tag queue; the dispatcher counts the tags held
   for (genvar index = 0; index < 8; index++) begin : g_tag
     logic        tag_load;
     logic        tag_clk;
@@ -86,22 +84,17 @@ module collect (
   end
 
   assign tag_pop = row_push && row_number == 3'd7;
-  assign tag_room = !tag_fill[7];
   assign row_tag = {tag_entry[tag_read_pointer], row_number};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       tag_write_pointer <= 3'd0;
       tag_read_pointer <= 3'd0;
-      tag_fill <= 8'd0;
     end else begin
-      tag_write_pointer <= tag_write_pointer + {2'd0, tag_push};
-      tag_read_pointer <= tag_read_pointer + {2'd0, tag_pop};
-      if (tag_push && !tag_pop) begin
-        tag_fill <= {tag_fill[6:0], 1'b1};
-      end else if (tag_pop && !tag_push) begin
-        tag_fill <= {1'b0, tag_fill[7:1]};
+      if (tag_push) begin
+        tag_write_pointer <= tag_write_pointer + 3'd1;
       end
+      tag_read_pointer <= tag_read_pointer + {2'd0, tag_pop};
     end
   end
 
@@ -109,8 +102,6 @@ module collect (
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       assert (!sample_valid || !full || row_room);
-      assert (!tag_push || tag_room);
-      assert (!row_push || tag_fill[0]);
     end
   end
 

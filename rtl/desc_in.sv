@@ -11,7 +11,8 @@ module desc_in
   output logic              head_valid,
   output logic [127:0]      head_descriptor,
   output logic              head_malformed,
-  output logic [1:0][5:0]   head_bursts
+  output logic [1:0][5:0]   head_bursts,
+  output logic [1:0]        head_single
 );
 
   localparam int FIELD_BITS = 105;
@@ -37,9 +38,10 @@ module desc_in
   logic [1:0][7:0]       decode_thirds;
 
   logic [3:0]                 fill;
-  logic [3:0]                 fill_next;
-  logic [3:0]                 filled_next;
-  logic                       held_next;
+  logic [3:0]                 hold_filled;
+  logic [3:0]                 pop_filled;
+  logic                       hold_held;
+  logic                       pop_held;
   logic [3:0][ENTRY_BITS-1:0] entry;
   logic [ENTRY_BITS-1:0]      head_entry;
   logic [FIELD_BITS-1:0]      head_fields;
@@ -106,38 +108,47 @@ module desc_in
   end
 
   // The burst count, ceil(W * H / 24), is too deep for one cycle. This stage keeps (W * H + 23) / 8, the count in thirds of a burst, and the queue's head divides it by 3.
+  // The product is written as its partial products, so that they are summed as a tree.
   for (genvar reference = 0; reference < 2; reference++) begin : g_thirds
-    assign decode_samples[reference] = decode_width[reference] * decode_height[reference] + 12'd23;
+    logic [5:0][11:0] partial;
+
+    for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_partial
+      assign partial[bit_index] = decode_height[reference][bit_index] ? 12'(decode_width[reference]) << bit_index : 12'd0;
+    end
+
+    assign decode_samples[reference] = ((partial[0] + partial[1]) + (partial[2] + partial[3])) + ((partial[4] + partial[5]) + 12'd23);
     assign decode_thirds[reference] = decode_samples[reference][10:3];
   end
 
   // queue of (thirds, malformed, fields) with its head at entry 0; fill is a thermometer code of the entries held
-  assign fill_next = pop ? {1'b0, fill[3:1]} : fill;
-
+  // Each load enable and the ready are worked out for both outcomes of the pop, which then selects one.
   for (genvar index = 0; index < 4; index++) begin : g_entry
     logic                  entry_clk;
-    logic                  take_push;
-    logic                  shift;
+    logic                  hold_load;
+    logic                  pop_load;
+    logic                  above;
     logic [ENTRY_BITS-1:0] value;
     logic [ENTRY_BITS-1:0] value_next;
 
     if (index == 0) begin : g_first
-      assign take_push = decode_valid && !fill_next[0];
+      assign hold_load = decode_valid && !fill[0];
     end else begin : g_other
-      assign take_push = decode_valid && fill_next[index-1] && !fill_next[index];
+      assign hold_load = decode_valid && fill[index-1] && !fill[index];
     end
 
     if (index == 3) begin : g_last
-      assign shift = 1'b0;
+      assign above = 1'b0;
       assign value_next = {decode_thirds, decode_malformed, decode_fields};
     end else begin : g_inner
-      assign shift = pop && fill[index+1];
-      assign value_next = fill[index+1] ? entry[index+1] : {decode_thirds, decode_malformed, decode_fields};
+      assign above = fill[index+1];
+      assign value_next = above ? entry[index+1] : {decode_thirds, decode_malformed, decode_fields};
     end
+
+    assign pop_load = above || (decode_valid && fill[index]);
 
     clock_gate u_entry_gate (
       .clk(clk),
-      .enable(take_push || shift || core_reset),
+      .enable((pop ? pop_load : hold_load) || core_reset),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
@@ -149,18 +160,20 @@ module desc_in
     assign entry[index] = value;
   end
 
-  assign filled_next = decode_valid ? {fill_next[2:0], 1'b1} : fill_next;
+  assign hold_filled = decode_valid ? {fill[2:0], 1'b1} : fill;
+  assign pop_filled = decode_valid ? fill : {1'b0, fill[3:1]};
 
   // ready while the queue and the two stages in front of it hold at most three
-  assign held_next = filled_next[3] || (filled_next[2] && (transfer || port_valid)) || (filled_next[1] && transfer && port_valid);
+  assign hold_held = hold_filled[3] || (hold_filled[2] && (transfer || port_valid)) || (hold_filled[1] && transfer && port_valid);
+  assign pop_held = pop_filled[3] || (pop_filled[2] && (transfer || port_valid)) || (pop_filled[1] && transfer && port_valid);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       fill <= 4'd0;
       desc_ready <= 1'b0;
     end else begin
-      fill <= filled_next;
-      desc_ready <= !held_next;
+      fill <= pop ? pop_filled : hold_filled;
+      desc_ready <= pop ? !pop_held : !hold_held;
     end
   end
 
@@ -172,15 +185,17 @@ module desc_in
   assign head_thirds = head_entry[ENTRY_BITS-1:FIELD_BITS+1];
   assign head_descriptor = {8'd0, head_fields[FIELD_BITS-1:17], 15'd0, head_fields[16:0]};
 
-  // division by 3 as (thirds * 171) >> 9, exact below 512
+  // division by 3 as (thirds * 171) >> 9, exact below 512; one burst is at most 24 samples, below six thirds
   for (genvar reference = 0; reference < 2; reference++) begin : g_bursts
     assign head_scaled[reference] = head_thirds[reference] * 9'd171;
     assign head_bursts[reference] = head_scaled[reference][14:9];
+    assign head_single[reference] = head_thirds[reference] < 8'd6;
   end
 
   always_ff @(posedge clk) begin
     if (!core_reset) begin
-      assert (!(decode_valid && fill_next[3]));
+      assert (!(decode_valid && !pop && fill[3]));
+      assert (!head_valid || (head_single[0] == (head_bursts[0] == 6'd1) && head_single[1] == (head_bursts[1] == 6'd1)));
       assert (!pop || head_valid);
       assert (!decode_valid || decode_thirds[0] / 8'd3 == 8'(burst_count(decode_width[0], decode_height[0])));
       assert (!decode_valid || decode_thirds[1] / 8'd3 == 8'(burst_count(decode_width[1], decode_height[1])));
