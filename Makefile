@@ -22,7 +22,7 @@ LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(LANE
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOORPLAN_DIR=$(TOP_PLAN) \
 	LANE_VIEWS=$(LANE_VIEWS)
 
-.PHONY: help kit lane-plan lane-synth lane-floorplan lane-place lane-views top-plan top-synth top-floorplan top-place \
+.PHONY: help kit lane-plan lane-synth lane-floorplan lane-place lane-views top-plan top-synth top-floorplan top-place lane-paths top-paths \
 	check-floorplan early-lane early-top bench lock ci clean-lane clean-top
 
 help:
@@ -30,6 +30,7 @@ help:
 	@echo "make lane-place       lane through detailed placement, ending in the flow's gate"
 	@echo "make lane-views       lane abstract and timing views from the placed lane"
 	@echo "make top-place        top through detailed placement, on the lane's views"
+	@echo "make lane-paths       worst setup paths of the placed lane at the slow corner"
 	@echo "make check-floorplan  placed lane against the floorplan and scan targets"
 	@echo "make early-lane       signoff --early on the placed lane"
 	@echo "make early-top        signoff --early on the top's synthesised netlist"
@@ -78,6 +79,13 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_FLOW) place
+
+# worst paths of each placed level, in its logs folder as paths.log
+lane-paths: lane-place
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/paths.tcl RUN_LOG_NAME_STEM=paths
+
+top-paths: top-place
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/paths.tcl RUN_LOG_NAME_STEM=paths
 
 # checks
 check-floorplan: lane-place

@@ -569,12 +569,20 @@ flow.
 Floorplan
 ---------
 
-Estimates before synthesis: a lane of about 26,000 cells, and four macros of
-16.72 x 42 um (2,809 um2 in all). Scan, the tree, hold buffers at the macro inputs
-and repair add 8 to 24%. The lane outline is derived for 52% utilisation of the
-routed lane, about 17,000 um2, a lane of about 92 x 185 um. The die is about 410
-x 420 um. The first synthesis and the first routed lane replace these figures,
-and the outline is fixed at RTL freeze.
+The plan's first estimate was a lane of about 26,000 cells and a top of 16,000.
+The first synthesis gave 42,193 cells for the lane, 12,120 of them flip-flops,
+and 6,815 um2 of cells besides the four macros of 16.72 x 42 um (2,809 um2), and
+19,174 cells for the top. The lane's flip-flops are fixed by the plan's own
+structures: the transpose buffers (6,144), the write buffers (1,976), the word
+buffers and filter input registers (1,320) and the port registers (about 510).
+
+The lane outline is derived in flow/floorplan.py for 52% utilisation of the
+routed lane: 7,760 um2 of cells after the scan swap, 20% growth through the tree,
+hold buffers and repair, taps and the macros with their halos give a lane of
+110.6 x 218.7 um (1:2). The placed lane holds 46% of its core, which leaves the
+growth to the routed 52%. The die follows from two rows of four lanes, 10 um
+channels and a spine of 40 um. The outline is fixed at RTL freeze, from the first
+routed lane.
 
 Lanes stand in two rows of four, north and south of a spine about 40 um high that
 runs west to east across the die's middle. Channels between lanes are 10 um and

@@ -62,7 +62,7 @@ reason = "the ring node sees the core reset, and the core side the ring reset, t
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.reg_addr", "u_ring_node.reg_write", "u_ring_node.reg_wdata"]
-to = ["u_ring_node.response_data", "lane_mask", "status"]
+to = ["u_ring_node.response_data", "lane_mask", "status", "u_dispatch.slot_room"]
 reason = "address, write flag and data are held from before the request toggles until the acknowledge, and used under the synchronised request"
 
 # answer held for the ring
