@@ -34,7 +34,9 @@ Runs
        lies one below or on a whole sample
      - intermediate widths (R4)
    * - ``stalls``
-     - random gaps on both input links and random ``out_ready``
+     - random gaps on both input links and random ``out_ready``, and a burst link
+       held back while back-to-back descriptors of one-burst sub-blocks fill the
+       route and descriptor queues
      - valid/ready and credits
    * - ``outhold``
      - ``out_ready`` low for long stretches with back-to-back sub-blocks,
@@ -62,7 +64,8 @@ Runs
      - drop, discard and status bits
    * - ``portbusy``
      - footprints arriving while the lane reads its windows, each lane pair in
-       turn
+       turn, then each lane alone with four 1:1 luma sub-blocks followed by four
+       one-burst chroma sub-blocks
      - window port shared by reads and writes (R1)
 
 Case files

@@ -23,6 +23,11 @@ WIDE_STEPS = (1792, 1600)
 # offset 1023, so a stuck bit of either operand changes a footprint's size.
 SIZE_EDGES = ((0, 585), (1023, 439), (0, 1609), (1023, 1463))
 STEPS = (128, 192, 256, 384, 512, 640, 768, 896, 1024, 1152, 1280, 1536, 1792, 2048)
+# chroma at 1:8 with an offset below 128 gives a 4x4 footprint, one burst
+TINY_STEP = 128
+TINY_OFFSETS = 128
+QUEUED_BLOCKS = 16
+BURST_HOLD = 200
 TOP = 0
 LANE_HOPS = tuple(range(1, model.LANES + 1))
 FRAME_SPACING = 16
@@ -476,9 +481,30 @@ def edges():
     return case
 
 
+def tiny_block(case):
+    offsets = [tuple(case.random.randrange(TINY_OFFSETS) for _ in range(2)) for _ in range(2)]
+    return dict(chroma=1, step_x=(TINY_STEP, TINY_STEP), step_y=(TINY_STEP, TINY_STEP), offset_x=offsets[0],
+                offset_y=offsets[1])
+
+
 def stalls():
     case = Case('stalls', 5)
     case.spare = True
+
+    # The burst link is held back until the route queues and the descriptor queue are full. Sub-blocks of two bursts
+    # then free a route entry every three cycles, so a pop meets a push with three descriptors queued.
+    for index in range(QUEUED_BLOCKS):
+        first = index == 0
+        case.add(desc_gap=0 if first else 1, burst_gap=BURST_HOLD if first else 1, **tiny_block(case))
+    observed = []
+
+    def inspect(unit):
+        observed.append((len(unit.desc_in.queue), unit.desc_in.decode is not None))
+
+    model.simulate(case.stimulus(), probes={cycle: inspect for cycle in range(2 * BURST_HOLD)})
+    meets = [n for n in range(len(observed) - 1) if observed[n] == (3, True) and observed[n + 1][0] == 3]
+    assert meets, 'stalls: no pop meets a push with three descriptors queued'
+
     for index in range(48):
         chroma = int(case.random.random() < 0.33)
         if case.random.random() < 0.7:
@@ -712,6 +738,14 @@ def portbusy():
         if index > 0 and index % len(plan) == 0:
             switch_lanes(case, LANE_PAIRS[index // len(plan)])
         case.add(chroma, desc_gap=start if first else 1, burst_gap=start if first else 1, **steps)
+
+    # each lane alone, every slot's burst count falling from ten to one
+    for lane in range(model.LANES):
+        switch_lanes(case, 1 << lane)
+        for index in range(model.SLOTS):
+            case.add(0, **medium)
+        for index in range(model.SLOTS):
+            case.add(**tiny_block(case))
     return case
 
 

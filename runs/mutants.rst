@@ -27,6 +27,11 @@ modules and 20 more in control logic, and runs the bench on each.
      - RTL of ``39837f1`` (spine restructured), cases of ``e79ec37``
      - 25 of 30
      - passed
+   * - ``mutants-4``
+     - ``bipred``
+     - spine RTL of the timing work in progress, cases regenerated
+     - 27 of 30
+     - 19 of 20
    * - ``mutants-lane-1``
      - ``bipred_lane``
      - RTL of ``39837f1``
@@ -47,5 +52,7 @@ and a blend register that reloads the same value in held cycles. One is the
 registered copy of the next lane mask, which differs only in the cycle after a
 power-up reset, before any descriptor can arrive. The last two were a slot's
 burst count loaded at the wrong time and the descriptor queue's entry 2 loading
-on a pop and push together, which need cases with changing footprint sizes in
-every slot and a queue held at two or three entries.
+on a pop and push together. The stalls run now holds the burst link back while
+one-burst sub-blocks fill the route and descriptor queues, and the port-busy run
+takes each lane alone from ten-burst to one-burst footprints, which caught both
+(``mutants-4``).
