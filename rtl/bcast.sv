@@ -13,7 +13,8 @@ module bcast
   output logic [LANES-1:0] bus_valid,
   output logic [1:0]       bus_cmd,
   output logic [6:0]       bus_addr,
-  output logic [255:0]     bus_data
+  output logic [255:0]     bus_data,
+  output logic [12:0]      stage_tag
 );
 
   logic             stage_clk;
@@ -50,6 +51,9 @@ module bcast
       stage_valid <= send_valid;
     end
   end
+
+  // tag of a descriptor load, for the collectors' tag queues
+  assign stage_tag = stage_descriptor[12:0];
 
   // centre register, drives every lane; on a descriptor load bits 255:128 carry whatever the burst head held
   clock_gate u_centre_gate (

@@ -64,6 +64,7 @@ module bipred
   logic [1:0]       bus_cmd;
   logic [6:0]       bus_addr;
   logic [255:0]     bus_data;
+  logic [12:0]      stage_tag;
 
   logic [LANES-1:0][1:0]  bus_credit;
   logic [LANES-1:0]       slot_free;
@@ -219,7 +220,8 @@ module bipred
     .bus_valid(bus_valid),
     .bus_cmd(bus_cmd),
     .bus_addr(bus_addr),
-    .bus_data(bus_data)
+    .bus_data(bus_data),
+    .stage_tag(stage_tag)
   );
 
   // samples and output
@@ -231,7 +233,7 @@ module bipred
       .smp_valid(smp_valid[lane]),
       .smp_data(smp_data[lane]),
       .tag_push(tag_push[lane]),
-      .tag(desc_head_descriptor[12:0]),
+      .tag(stage_tag),
       .tag_pop(tag_pop[lane]),
       .row_room(row_room[lane]),
       .row_push(row_push[lane]),

@@ -25,8 +25,8 @@ module burst_in (
   logic [2:0]        fill;
   logic [2:0]        hold_filled;
   logic [2:0]        pop_filled;
-  logic              hold_ready;
-  logic              pop_ready;
+  logic              idle_ready;
+  logic              busy_ready;
   logic [2:0][1:0]   flags;
 
   // port register
@@ -126,8 +126,10 @@ module burst_in (
   assign pop_filled = port_valid ? fill : {1'b0, fill[2:1]};
 
   // ready while the buffer and the port register hold at most two
-  assign hold_ready = !(hold_filled[2] || (hold_filled[1] && transfer));
-  assign pop_ready = !(pop_filled[2] || (pop_filled[1] && transfer));
+  // The ready is worked out with and without a transfer, so ref_valid, which arrives late from the west edge, only
+  // selects the answer.
+  assign idle_ready = pop ? !pop_filled[2] : !hold_filled[2];
+  assign busy_ready = pop ? !pop_filled[1] : !hold_filled[1];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -135,7 +137,7 @@ module burst_in (
       ref_ready <= 1'b0;
     end else begin
       fill <= pop ? pop_filled : hold_filled;
-      ref_ready <= pop ? pop_ready : hold_ready;
+      ref_ready <= transfer ? busy_ready : idle_ready;
     end
   end
 

@@ -35,8 +35,11 @@ module dispatch
   logic [LANES-1:0][3:0]      occupied_step;
   logic [LANES-1:0][3:0]      occupied_next;
   logic [LANES-1:0][7:0]      tags;
+  logic [LANES-1:0][7:0]      tags_step;
+  logic [LANES-1:0][7:0]      tags_next;
   logic [LANES-1:0]           tag_popped;
   logic [LANES-1:0]           slot_room;
+  logic [LANES-1:0]           tag_room;
   logic [LANES-1:0][LANES-1:0] prefer;
   logic [LANES-1:0][LANES-1:0] prefer_next;
   logic [LANES-1:0][1:0]      next_slot;
@@ -51,6 +54,7 @@ module dispatch
   logic             route_room;
   logic             desc_go;
   logic             discard_go;
+  logic             load_allowed;
   logic             load;
 
   logic [1:0][ROUTE_BITS-1:0]                  route_push_entry;
@@ -90,12 +94,13 @@ module dispatch
 
   // lane choice: fewest occupied slots, then the first at or after the turn
   // Occupied slots are thermometer codes (bit k set for more than k), so every pair of lanes is compared directly. The
-  // pairwise preference and each lane's slot room are registered from the next counts and turn, so a load decision
-  // starts from flip-flops.
+  // pairwise preference and each lane's slot and tag room are registered from the next counts and turn, so a load
+  // decision starts from flip-flops.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_choice
     logic [LANES-1:0] wins;
 
     assign occupied_next[lane] = core_reset ? 4'd0 : occupied_step[lane];
+    assign tags_next[lane] = core_reset ? 8'd0 : tags_step[lane];
 
     for (genvar other = 0; other < LANES; other++) begin : g_other
       if (other == lane) begin : g_self
@@ -126,12 +131,20 @@ module dispatch
       end
     end
 
+    // a registered tag pop already counts as room
     always_ff @(posedge clk) begin
       slot_room[lane] <= lane_mask_next[lane] && !occupied_next[lane][3];
+      tag_room[lane] <= !tags_next[lane][7] || tag_pop[lane];
     end
 
-    assign candidate[lane] = slot_room[lane] && (!tags[lane][7] || tag_popped[lane]);
+    assign candidate[lane] = slot_room[lane] && tag_room[lane];
     assign chosen[lane] = candidate[lane] && wins == '1;
+
+    always_ff @(posedge clk) begin
+      if (!core_reset) begin
+        assert (tag_room[lane] == (!tags[lane][7] || tag_popped[lane]));
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -157,10 +170,10 @@ module dispatch
   assign route_room = !route_fill[0][7] && !route_fill[1][7];
   assign desc_go = desc_head_valid && route_room;
   assign discard_go = desc_go && desc_head_malformed;
-  assign load = desc_go && !desc_head_malformed && candidate != '0;
+  assign load_allowed = desc_go && !desc_head_malformed;
+  assign load = load_allowed && candidate != '0;
   assign desc_pop = discard_go || load;
   assign desc_error = discard_go;
-  assign tag_push = load ? chosen : '0;
 
   // burst routing
   // Each route queue decides on its own head, and the burst's reference only picks between the two answers. The head
@@ -197,7 +210,8 @@ module dispatch
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic taken;
 
-    assign taken = load && chosen[lane];
+    // a chosen lane is a candidate, so its load skips the test for any candidate
+    assign taken = load_allowed && chosen[lane];
     assign send_valid[lane] = taken || spend[lane] != 2'd0;
 
     always_comb begin
@@ -221,19 +235,30 @@ module dispatch
 
     // Tags queued for the lane's collector, popped with each sub-block's last row. The pop is registered first and
     // taken off the count a cycle later, so the count here is the true count plus tag_popped.
+    always_comb begin
+      tags_step[lane] = tags[lane];
+      if (taken) begin
+        if (!tag_popped[lane]) begin
+          tags_step[lane] = {tags[lane][6:0], 1'b1};
+        end
+      end else if (tag_popped[lane]) begin
+        tags_step[lane] = {1'b0, tags[lane][7:1]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      tags[lane] <= tags_next[lane];
+    end
+
+    // The collector writes the tag a cycle after the load, from the broadcast stage register, so its write pointer
+    // starts from a flip-flop. Its first row leaves many cycles later.
     always_ff @(posedge clk) begin
       if (core_reset) begin
         tag_popped[lane] <= 1'b0;
-        tags[lane] <= 8'd0;
+        tag_push[lane] <= 1'b0;
       end else begin
         tag_popped[lane] <= tag_pop[lane];
-        if (taken) begin
-          if (!tag_popped[lane]) begin
-            tags[lane] <= {tags[lane][6:0], 1'b1};
-          end
-        end else if (tag_popped[lane]) begin
-          tags[lane] <= {1'b0, tags[lane][7:1]};
-        end
+        tag_push[lane] <= taken;
       end
     end
 
@@ -263,6 +288,7 @@ module dispatch
     always_ff @(posedge clk) begin
       if (!core_reset) begin
         assert (!(taken && occupied[lane][3]));
+        assert (taken == (load && chosen[lane]));
         assert (!tag_pop[lane] || (tag_popped[lane] ? tags[lane][1] : tags[lane][0]));
         assert (!free_pulse[lane] || occupied[lane][0]);
       end
