@@ -1,0 +1,134 @@
+Runs
+====
+
+One row a run that decided something. Setup figures are at SS (0.63 V, 100 C)
+with 5% derates and 30 ps uncertainty; at placement they use ideal clocks and
+placement parasitics. Hold, overflow and DRC are left blank where the stage
+does not give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - ``kit-1``
+     - demo
+     - ``b8cb9f6``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - kit_withdrawn_macro.rst
+   * - ``lane-place-1``
+     - lane
+     - before ``cfe6568``
+     - placement
+     - -130.7
+     - -774,925
+     -
+     -
+     -
+     -
+     - lane_place.rst
+   * - ``lane-place-2``
+     - lane
+     - ``b8cb9f6`` (``ci-trial-1``)
+     - placement
+     - -34.6
+     - -462
+     -
+     -
+     -
+     - 10,828 (46%)
+     - lane_place.rst
+   * - ``lane-place-3``
+     - lane
+     - ``39837f1``
+     - placement
+     - +14.6
+     - 0
+     - -0.4
+     -
+     -
+     - 7,987 (46%)
+     - lane_place.rst
+   * - ``top-place-1``
+     - top
+     - ``cfe6568``
+     - placement
+     - -184.3
+     - -8,537
+     -
+     -
+     -
+     -
+     - top_place.rst
+   * - ``top-place-5``
+     - top
+     - ``39837f1``
+     - placement
+     - -133.0
+     - -1,576
+     -
+     -
+     -
+     -
+     - top_place.rst
+   * - ``top-place-8``
+     - top
+     - ``0c80d96``
+     - placement
+     - +43.9
+     - 0
+     -
+     -
+     -
+     -
+     - top_place.rst
+   * - ``bench-3``
+     - both
+     - ``0f4f76b``
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
+   * - ``mutants-4``
+     - top
+     - ``0f4f76b``
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
+   * - ``ci-trial-1``
+     - both
+     - ``b8cb9f6``
+     - CI on a clean clone
+     - -34.6 (lane)
+     - -462
+     -
+     -
+     -
+     -
+     - lane_place.rst
+
+The first synthesis of each level is recorded in first_synthesis.rst.
