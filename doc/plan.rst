@@ -581,7 +581,8 @@ routed lane: 7,760 um2 of cells after the scan swap, 20% growth through the tree
 hold buffers and repair, taps and the macros with their halos give a lane of
 110.6 x 218.7 um (1:2). The placed lane holds 46% of its core, which leaves the
 growth to the routed 52%. The die follows from two rows of four lanes, 10 um
-channels and a spine of 40 um. The outline is fixed at RTL freeze, from the first
+channels and a spine of 40 um: 484.7 x 489.5 um (237,267 um2), in place of the
+first estimate of about 410 x 420 um. The outline is fixed at RTL freeze, from the first
 routed lane.
 
 Lanes stand in two rows of four, north and south of a spine about 40 um high that
