@@ -97,6 +97,17 @@ does not give them.
      -
      -
      - top_place.rst
+   * - ``top-place-11``
+     - top
+     - ``0c80d96``
+     - placement
+     - +66.4
+     - 0
+     -
+     -
+     -
+     - 197,249 with lanes (84%)
+     - top_place.rst
    * - ``bench-3``
      - both
      - ``0f4f76b``

@@ -48,6 +48,12 @@ values or by computing both outcomes and selecting late. The bench matched the
 model to the cycle after every step. ``top-place-10`` repeated ``top-place-8``
 and gave the same figures.
 
+``top-place-11`` is ``make top-place`` itself at ``0c80d96``, with the floorplan
+that flow/floorplan.py now derives from the lane's outline (die 484.7 x 489.5
+um): worst setup slack +66.4 ps, TNS 0, 20,408 synthesised cells and 21,466
+placed, SLVT 6.7%. The worst path runs from ``u_dispatch.slot_room`` to
+``u_dispatch.prefer``.
+
 The descriptor queue head's divide by three (a multiply by 171) feeds the route
 queues with nothing registered in between. It had +246 ps in ``top-place-8`` but
 -152 ps in ``top-place-9``, where synthesis mapped the dispatcher differently;
