@@ -130,6 +130,17 @@ does not give them.
      -
      -
      - mutants.rst
+   * - ``ci-trial-2``
+     - both
+     - ``640819b``
+     - CI on a clean clone
+     - +14.6 (lane)
+     - 0
+     -
+     -
+     -
+     -
+     - index.rst
    * - ``ci-trial-1``
      - both
      - ``b8cb9f6``
@@ -141,5 +152,12 @@ does not give them.
      -
      -
      - lane_place.rst
+
+``ci-trial-2`` ran .ci/run on a clean clone of ``640819b`` with an empty HOME:
+11 steps passed and none failed in 20 minutes. Bench and mutants passed at both
+levels (top 27 of 30 and 19 of 20, lane 28 of 30 and 19 of 20), the workload
+printed ``FIGURE samples_per_kcycle 3438``, the lane placed with the same
+figures as ``lane-place-3``, and the floorplan check, SLVT share, four-state
+simulations and early sign-off of both levels passed.
 
 The first synthesis of each level is recorded in first_synthesis.rst.
