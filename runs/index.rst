@@ -108,6 +108,17 @@ does not give them.
      -
      - 197,249 with lanes (84%)
      - top_place.rst
+   * - ``lane-cts-1``
+     - lane
+     - ``0c80d96``
+     - clock tree
+     - +0.2 (repair)
+     - 0
+     - +8.5
+     -
+     -
+     - +2.1% (3,391 hold buffers)
+     - lane_cts.rst
    * - ``bench-3``
      - both
      - ``0f4f76b``
