@@ -24,6 +24,32 @@ TARGETS = {
     "band_count_at_least": 3,
 }
 
+# the specification's floorplan targets for the top
+TOP_TARGETS = {
+    "aspect": (0.95, 1.05),
+    "lane_master": "bipred_lane",
+    "lane_columns": 4,
+    "orient": {"north": "R0", "south": "MX"},
+    "lane_pin_layer": "M5",
+    "channel_um": 12.0,
+    "spine_um": 40.0,
+    "spine_tolerance_um": 2.0,
+    "pin_sides": {"west": ["desc_*", "ref_*"], "east": ["out_*"], "south": ["ring_in*", "ring_out*", "clk", "ring_clk"]},
+    "clock_ports": ["clk", "ring_clk"],
+    "top_routing_layer": "M7",
+    "supply_only_layers": ["M8", "M9"],
+    "strap_layers": ["M7", "M8", "M9"],
+    "supply_pin_layer": "M9",
+    "reserved_m6_share": 1 / 3,
+}
+
+EDGES = {"left": "west", "right": "east", "bottom": "south", "top": "north"}
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
+M6_HALF_WIDTH = 0.016
+ROUNDING = 1e-6
+EXACT = 0.001
+
 DUMP = r"""
 read_db $::env(CHECK_ODB)
 set out [open $::env(CHECK_FACTS) w]
@@ -32,19 +58,50 @@ proc um {value} { return [ord::dbu_to_microns $value] }
 proc box {b} { return "[um [$b xMin]] [um [$b yMin]] [um [$b xMax]] [um [$b yMax]]" }
 puts $out "die [box [$block getDieArea]]"
 puts $out "core [box [$block getCoreArea]]"
+foreach row [$block getRows] {
+  puts $out "row [box [$row getBBox]]"
+}
+set masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     puts $out "macro [$inst getName] [$master getName] [$inst getOrient] [$inst getPlacementStatus] [box [$inst getBBox]]"
+    if {[lsearch -exact $masters [$master getName]] < 0} {
+      lappend masters [$master getName]
+    }
   } else {
     puts $out "cell [$master getType] [$master getName] [box [$inst getBBox]]"
   }
 }
+
+# pins and obstructions of each block master, in its own coordinates
+foreach name $masters {
+  set master [[ord::get_db] findMaster $name]
+  puts $out "master $name [um [$master getWidth]] [um [$master getHeight]]"
+  foreach term [$master getMTerms] {
+    foreach pin [$term getMPins] {
+      foreach shape [$pin getGeometry] {
+        if {[$shape isVia]} continue
+        puts $out "masterpin $name [$term getName] [$term getSigType] [[$shape getTechLayer] getName] [box $shape]"
+      }
+    }
+  }
+  foreach shape [$master getObstructions] {
+    if {[$shape isVia]} continue
+    puts $out "masterobs $name [[$shape getTechLayer] getName] [box $shape]"
+  }
+}
+
 foreach term [$block getBTerms] {
+  set shapes 0
   foreach pin [$term getBPins] {
     foreach shape [$pin getBoxes] {
       puts $out "pin [$term getName] [$term getSigType] [[$shape getTechLayer] getName] [box $shape]"
+      incr shapes
     }
+  }
+  if {!$shapes} {
+    puts $out "pin [$term getName] [$term getSigType] NONE 0 0 0 0"
   }
 }
 foreach obstruction [$block getObstructions] {
@@ -106,6 +163,10 @@ close $out
 """
 
 
+class CannotRun(Exception):
+    pass
+
+
 def read_config(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
@@ -115,40 +176,56 @@ def read_config(path):
     return settings
 
 
+def numbers(words):
+    return [float(value) for value in words]
+
+
 def read_database(odb):
+    if not Path(odb).is_file():
+        raise CannotRun(f"{odb} does not exist")
     with tempfile.TemporaryDirectory() as folder:
         script, dump = Path(folder) / "dump.tcl", Path(folder) / "facts.txt"
         script.write_text(DUMP)
         done = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], capture_output=True, text=True,
-                              env={**os.environ, "CHECK_ODB": str(odb), "CHECK_FACTS": str(dump)})
+                              env={**os.environ, "CHECK_ODB": str(odb), "CHECK_FACTS": str(dump)}, timeout=1800)
         if done.returncode or not dump.exists():
-            sys.exit(f"check_floorplan: openroad could not read {odb}:\n{done.stdout[-2000:]}{done.stderr[-2000:]}")
+            lines = [line for line in (done.stdout + done.stderr).splitlines() if line.strip()]
+            errors = [line for line in lines if "ERROR" in line or line.startswith("Error")]
+            raise CannotRun(f"openroad could not read {odb}: {' | '.join(errors[:2] or lines[-3:]) or 'no message'}")
         lines = dump.read_text().splitlines()
-    facts = {"macros": [], "cells": [], "pins": [], "obstructions": [], "straps": [], "flops": [], "m6tracks": []}
+    facts = {"macros": [], "cells": [], "rows": [], "pins": [], "obstructions": [], "straps": [], "flops": [], "m6tracks": [],
+             "masters": {}}
     for line in lines:
         words = line.split()
         if not words:
             continue
         kind, rest = words[0], words[1:]
         if kind in ("die", "core"):
-            facts[kind] = [float(value) for value in rest]
+            facts[kind] = numbers(rest)
+        elif kind == "row":
+            facts["rows"].append(numbers(rest))
         elif kind == "macro":
-            facts["macros"].append({"name": rest[0], "master": rest[1], "orient": rest[2], "status": rest[3],
-                                    "box": [float(value) for value in rest[4:8]]})
+            facts["macros"].append({"name": rest[0], "master": rest[1], "orient": rest[2], "status": rest[3], "box": numbers(rest[4:8])})
         elif kind == "cell":
-            facts["cells"].append({"type": rest[0], "master": rest[1], "box": [float(value) for value in rest[2:6]]})
+            facts["cells"].append({"type": rest[0], "master": rest[1], "box": numbers(rest[2:6])})
+        elif kind == "master":
+            facts["masters"][rest[0]] = {"size": numbers(rest[1:3]), "pins": [], "obstructions": []}
+        elif kind == "masterpin":
+            facts["masters"][rest[0]]["pins"].append({"name": rest[1], "type": rest[2], "layer": rest[3], "box": numbers(rest[4:8])})
+        elif kind == "masterobs":
+            facts["masters"][rest[0]]["obstructions"].append({"layer": rest[1], "box": numbers(rest[2:6])})
         elif kind == "pin":
-            facts["pins"].append({"name": rest[0], "type": rest[1], "layer": rest[2], "box": [float(value) for value in rest[3:7]]})
+            facts["pins"].append({"name": rest[0], "type": rest[1], "layer": rest[2], "box": numbers(rest[3:7])})
         elif kind == "obstruction":
-            facts["obstructions"].append({"layer": rest[0], "box": [float(value) for value in rest[1:5]]})
+            facts["obstructions"].append({"layer": rest[0], "box": numbers(rest[1:5])})
         elif kind == "strap":
-            facts["straps"].append({"net": rest[0], "layer": rest[1], "box": [float(value) for value in rest[2:6]]})
+            facts["straps"].append({"net": rest[0], "layer": rest[1], "box": numbers(rest[2:6])})
         elif kind == "m6tracks":
-            facts["m6tracks"] = [float(value) for value in rest]
+            facts["m6tracks"] = numbers(rest)
         elif kind == "flop":
             facts["flops"].append({"master": rest[0], "enable": rest[1] == "1", "looped": rest[2] == "1"})
     if "die" not in facts:
-        sys.exit(f"check_floorplan: no database facts from {odb}")
+        raise CannotRun(f"no database facts from {odb}")
     return facts
 
 
@@ -164,30 +241,63 @@ def grown(box, margin):
     return [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
 
 
+def same(one, two):
+    return len(one) == len(two) and all(abs(a - b) < EXACT for a, b in zip(one, two))
+
+
+def placed_box(box, instance, orient):
+    x0, y0, x1, y1 = box
+    left, bottom, right, top = instance
+    shapes = {
+        "R0": [left + x0, bottom + y0, left + x1, bottom + y1],
+        "MX": [left + x0, top - y1, left + x1, top - y0],
+        "MY": [right - x1, bottom + y0, right - x0, bottom + y1],
+        "R180": [right - x1, top - y1, right - x0, top - y0],
+    }
+    return shapes.get(orient)
+
+
+def port_pattern(pattern):
+    return re.compile(re.escape(pattern).replace(r"\*", ".*") + "$")
+
+
+def matches(name, patterns):
+    return any(port_pattern(pattern).match(name) for pattern in patterns)
+
+
+def edge_of(box, die):
+    for edge, touches in (("west", abs(box[0] - die[0]) < EXACT), ("east", abs(box[2] - die[2]) < EXACT),
+                          ("south", abs(box[1] - die[1]) < EXACT), ("north", abs(box[3] - die[3]) < EXACT)):
+        if touches:
+            return edge
+    return None
+
+
+def is_physical(cell):
+    return cell["master"].startswith(PHYSICAL) or cell["type"].startswith(PHYSICAL_TYPES)
+
+
+def listed(names, limit=5):
+    names = list(names)
+    return ", ".join(names[:limit]) + (f" and {len(names) - limit} more" if len(names) > limit else "")
+
+
 class Report:
     def __init__(self):
-        self.failed = 0
+        self.failed = []
+        self.count = 0
 
     def check(self, name, passed, detail):
         print(f"{'pass' if passed else 'FAIL'} {name}: {detail}")
-        self.failed += not passed
+        self.count += 1
+        if not passed:
+            self.failed.append(name)
 
     def note(self, name, detail):
         print(f"note {name}: {detail}")
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Hold a placed lane and its flow settings to the floorplan and scan targets.")
-    parser.add_argument("--plan", required=True, help="plan.json written by flow/floorplan.py")
-    parser.add_argument("--config", required=True, help="the lane's flow configuration")
-    parser.add_argument("--odb", required=True, help="the placed or routed lane database")
-    parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
-    args = parser.parse_args()
-
-    plan = json.loads(Path(args.plan).read_text())
-    config = read_config(args.config)
-    facts = read_database(args.odb)
-    report = Report()
+def lane_checks(plan, config, facts, stage, report):
     die, core = facts["die"], facts["core"]
     width, height = die[2] - die[0], die[3] - die[1]
 
@@ -201,7 +311,7 @@ def main():
     macros = sum(area(macro["box"]) for macro in facts["macros"])
     utilisation = 100 * (cells + macros) / area(core)
     detail = f"{utilisation:.1f}% of the core (cells, taps and macros), target {TARGETS['utilisation_pct']:g}%"
-    if args.stage == "routed":
+    if stage == "routed":
         report.check("utilisation", utilisation <= TARGETS["utilisation_pct"], detail)
     else:
         report.note("utilisation", detail + ", held at the routed stage")
@@ -261,7 +371,7 @@ def main():
     bands = [obstruction["box"] for obstruction in facts["obstructions"] if obstruction["layer"] == "M6"]
     straps = [strap["box"] for strap in facts["straps"] if strap["layer"] == "M6"]
     tracks = facts["m6tracks"]
-    wire, rounding = 0.016, 1e-6
+    wire, rounding = M6_HALF_WIDTH, ROUNDING
     free = [y for y in tracks if any(band[1] - rounding <= y - wire and y + wire <= band[3] + rounding and band[0] <= die[0] and band[2] >= die[2]
                                      for band in bands)
             and not any(strap[1] < y + wire - rounding and y - wire + rounding < strap[3] for strap in straps)]
@@ -272,7 +382,175 @@ def main():
     planned = sum(band["tracks"][1] - band["tracks"][0] + 1 for band in plan["bands"])
     report.check("m6/settings", planned >= plan["m6_tracks"] * TARGETS["reserved_m6_share"], f"plan reserves {planned} of {plan['m6_tracks']} tracks")
 
-    # scan
+
+def top_checks(plan, config, facts, report):
+    die, core = facts["die"], facts["core"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    middle = (die[1] + die[3]) / 2
+
+    # outline
+    low, high = TOP_TARGETS["aspect"]
+    report.check("outline", low <= height / width <= high,
+                 f"{width:g} x {height:g} um, height {height / width:.3f} times the width, nearly square ({low:g} to {high:g}) wanted")
+    report.check("outline/settings", same(plan["die"], die) and same(plan["core"], core), "the database has the plan's die and core")
+
+    # lanes in two rows of four
+    master = TOP_TARGETS["lane_master"]
+    columns = TOP_TARGETS["lane_columns"]
+    lanes = [macro for macro in facts["macros"] if macro["master"] == master]
+    report.check("lanes/count", len(lanes) == 2 * columns and len(lanes) == len(facts["macros"]),
+                 f"{len(lanes)} of {len(facts['macros'])} blocks are {master}, {2 * columns} wanted")
+    loose = [f"{lane['name']} ({lane['status']})" for lane in lanes if lane["status"] not in ("FIRM", "LOCKED")]
+    report.check("lanes/fixed", lanes and not loose, f"{len(lanes) - len(loose)} of {len(lanes)} lanes fixed" + (f", not {listed(loose)}" if loose else ""))
+    size = facts["masters"].get(master, {}).get("size", [0.0, 0.0])
+    report.check("lanes/outline", size[0] > 0 and TARGETS["aspect"][0] <= size[1] / size[0] <= TARGETS["aspect"][1],
+                 f"{size[0]:g} x {size[1]:g} um, height {size[1] / size[0] if size[0] else 0:.2f} times the width")
+    north = sorted((lane for lane in lanes if (lane["box"][1] + lane["box"][3]) / 2 > middle), key=lambda lane: lane["box"][0])
+    south = sorted((lane for lane in lanes if (lane["box"][1] + lane["box"][3]) / 2 <= middle), key=lambda lane: lane["box"][0])
+    aligned = all(abs(lane["box"][1] - row[0]["box"][1]) < EXACT for row in (north, south) for lane in row)
+    report.check("lanes/rows", len(north) == columns and len(south) == columns and aligned,
+                 f"{len(north)} lanes north and {len(south)} south of the die's middle, {columns} a row on one line wanted"
+                 + ("" if aligned else ", a row is not on one line"))
+    for row, members in (("north", north), ("south", south)):
+        wanted = TOP_TARGETS["orient"][row]
+        for lane in members:
+            report.check(f"lanes/orientation/{lane['name']}", lane["orient"] == wanted, f"{lane['orient']} in the {row} row, {wanted} wanted")
+    plan_middle = (plan["die"][1] + plan["die"][3]) / 2
+    for entry in plan["macros"]:
+        placed = [lane for lane in lanes if port_pattern(entry["pattern"]).match(lane["name"])]
+        row = "north" if (entry["box"][1] + entry["box"][3]) / 2 > plan_middle else "south"
+        if len(placed) == 1:
+            lane = placed[0]
+            report.check(f"lanes/place/{entry['pattern']}", same(lane["box"], entry["box"]) and lane["orient"] == entry["orient"]
+                         and entry["orient"] == TOP_TARGETS["orient"][row],
+                         f"{lane['orient']} at ({lane['box'][0]:g}, {lane['box'][1]:g}), the plan's {entry['orient']} at ({entry['box'][0]:g}, {entry['box'][1]:g})")
+        else:
+            report.check(f"lanes/place/{entry['pattern']}", False, f"{len(placed)} lanes match, the plan places one")
+
+    # each lane's pins on its short edge that faces the spine, and its M6 bands open over it
+    shapes = facts["masters"].get(master, {"pins": [], "obstructions": []})
+    tracks = facts["m6tracks"]
+    for lane in lanes:
+        facing = "south" if lane in north else "north"
+        pins = [placed_box(pin["box"], lane["box"], lane["orient"]) for pin in shapes["pins"] if pin["type"] not in ("POWER", "GROUND")]
+        layers = {pin["layer"] for pin in shapes["pins"] if pin["type"] not in ("POWER", "GROUND")}
+        edge = lane["box"][1] if facing == "south" else lane["box"][3]
+        off = [pin for pin in pins if pin is None or abs((pin[1] if facing == "south" else pin[3]) - edge) > EXACT]
+        report.check(f"lanes/pins/{lane['name']}", pins and not off and layers == {TOP_TARGETS["lane_pin_layer"]},
+                     f"{len(pins) - len(off)} of {len(pins)} signal pins on the lane's {facing} edge, which faces the spine, on {' '.join(sorted(layers))}")
+        blocked = [placed_box(shape["box"], lane["box"], lane["orient"]) for shape in shapes["obstructions"] if shape["layer"] == "M6"]
+        over = [y for y in tracks if lane["box"][1] + M6_HALF_WIDTH <= y <= lane["box"][3] - M6_HALF_WIDTH]
+        open_tracks = [y for y in over if not any(box is None or (box[1] < y + M6_HALF_WIDTH - ROUNDING and y - M6_HALF_WIDTH + ROUNDING < box[3])
+                                                  for box in blocked)]
+        share = len(open_tracks) / len(over) if over else 0.0
+        report.check(f"lanes/m6/{lane['name']}", share >= TOP_TARGETS["reserved_m6_share"],
+                     f"{len(open_tracks)} of the top's {len(over)} M6 tracks over the lane ({100 * share:.1f}%) open in its abstract")
+
+    # spine between the rows, holding the top's cells
+    if north and south:
+        spine = [max(lane["box"][3] for lane in south), min(lane["box"][1] for lane in north)]
+    else:
+        spine = [middle, middle]
+    spine_height = spine[1] - spine[0]
+    offset = (spine[0] + spine[1]) / 2 - middle
+    tolerance = TOP_TARGETS["spine_tolerance_um"]
+    report.check("spine/outline", abs(spine_height - TOP_TARGETS["spine_um"]) <= tolerance and abs(offset) <= tolerance,
+                 f"{spine_height:.3f} um high, about {TOP_TARGETS['spine_um']:g} um wanted, its centre {offset:+.3f} um from the die's middle")
+    report.check("spine/settings", same(plan["spine"], spine), f"the plan's spine from y {plan['spine'][0]:g} to {plan['spine'][1]:g} um")
+    rows = facts["rows"]
+    outside_rows = [row for row in rows if row[1] < spine[0] - EXACT or row[3] > spine[1] + EXACT]
+    reach = [min(row[0] for row in rows), max(row[2] for row in rows)] if rows else [0.0, 0.0]
+    across = reach[0] <= core[0] + 1.0 and reach[1] >= core[2] - 1.0
+    report.check("spine/rows", rows and not outside_rows and across,
+                 f"{len(rows) - len(outside_rows)} of {len(rows)} rows in the spine, from x {reach[0]:g} to {reach[1]:g} um")
+    cells = facts["cells"]
+    outside = [cell for cell in cells if cell["box"][1] < spine[0] - EXACT or cell["box"][3] > spine[1] + EXACT]
+    report.check("spine/cells", cells and not outside, f"{len(cells) - len(outside)} of {len(cells)} standard cells in the spine"
+                 + (f", outside: {listed(sorted({cell['master'] for cell in outside}))}" if outside else ""))
+    rows_area = sum(area(row) for row in rows)
+    used = sum(area(cell["box"]) for cell in cells if not cell["master"].startswith(("FILLER", "DECAP")))
+    report.note("utilisation", f"cells and taps fill {100 * used / rows_area if rows_area else 0:.1f}% of the spine's rows; the specification sets no target at the top")
+
+    # keep-out around each lane
+    halo = float(plan["halo"])
+    settings = [config.get(key, "") for key in ("MACRO_PLACE_HALO", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y")]
+    report.check("halo/settings", all(value and min(float(part) for part in value.split()) >= halo for value in settings),
+                 f"plan {halo:g} um, flow places {settings[0] or 'none'} um and cuts rows {settings[1] or 'none'} x {settings[2] or 'none'} um")
+    near = [cell for cell in cells if any(overlaps(cell["box"], grown(lane["box"], halo)) for lane in lanes)]
+    report.check("halo/cells", not near, f"{len(near)} cells within {halo:g} um of a lane")
+
+    # plain channels between the lanes of a row
+    for members in (north, south):
+        for left, right in zip(members, members[1:]):
+            name = f"{left['name']}-{right['name']}"
+            gap = right["box"][0] - left["box"][2]
+            region = [left["box"][2], max(left["box"][1], right["box"][1]), right["box"][0], min(left["box"][3], right["box"][3])]
+            report.check(f"channels/{name}/width", 0 <= gap <= TOP_TARGETS["channel_um"],
+                         f"{gap:.3f} um between the lanes, at most {TOP_TARGETS['channel_um']:g} um")
+            held = [cell for cell in cells if overlaps(cell["box"], region)]
+            physical = [cell for cell in held if is_physical(cell)]
+            report.check(f"channels/{name}/cells", not held,
+                         f"{len(held) - len(physical)} logic and {len(physical)} tap, fill or decap cells in the channel"
+                         + (f" ({listed(sorted({cell['master'] for cell in held}))})" if held else ""))
+
+    # top pins on the specification's edges
+    ports = {}
+    for pin in facts["pins"]:
+        if pin["type"] not in ("POWER", "GROUND"):
+            ports.setdefault(pin["name"], []).append(pin)
+    planned = {}
+    for group in plan["pin_edges"]:
+        for item in group["groups"]:
+            for pattern in item["ports"]:
+                planned[pattern] = (EDGES[group["edge"]], group["layer"])
+
+    def spec_edge(port):
+        return next((edge for edge, patterns in TOP_TARGETS["pin_sides"].items() if matches(port, patterns)), None)
+
+    def plan_edge(port):
+        return next((value for pattern, value in planned.items() if port_pattern(pattern).match(port)), (None, None))
+
+    wrong = []
+    for port, pins in sorted(ports.items()):
+        wanted = spec_edge(port) or plan_edge(port)[0]
+        layer = plan_edge(port)[1]
+        if {edge_of(pin["box"], die) for pin in pins} != {wanted} or any(pin["layer"] != layer for pin in pins):
+            wrong.append(f"{port} on {'/'.join(sorted({str(edge_of(pin['box'], die)) for pin in pins}))} {'/'.join(sorted({pin['layer'] for pin in pins}))}")
+    report.check("pins/side", ports and not wrong, f"{len(ports) - len(wrong)} of {len(ports)} ports on their edge on the plan's layer"
+                 + (f", not {listed(wrong)}" if wrong else ""))
+    unplanned = [port for port in ports if plan_edge(port)[0] is None or (spec_edge(port) and spec_edge(port) != plan_edge(port)[0])]
+    report.check("pins/settings", ports and not unplanned, "the plan puts every port on an edge, the specification's where it gives one"
+                 + (f", not {listed(sorted(unplanned))}" if unplanned else ""))
+    centre = [south[1]["box"][2], south[2]["box"][0]] if len(south) == columns else [0.0, 0.0]
+    outside_channel = [port for port in TOP_TARGETS["clock_ports"]
+                       if not ports.get(port) or any(edge_of(pin["box"], die) != "south" or pin["box"][0] < centre[0] or pin["box"][2] > centre[1] for pin in ports[port])]
+    report.check("pins/clocks", not outside_channel, f"{' and '.join(TOP_TARGETS['clock_ports'])} on the south edge in the channel from x {centre[0]:g} to {centre[1]:g} um"
+                 + (f", not {', '.join(outside_channel)}" if outside_channel else ""))
+    sides = [pin for pins in ports.values() for pin in pins if edge_of(pin["box"], die) in ("west", "east")]
+    beside = sorted({pin["name"] for pin in sides if pin["box"][1] < spine[0] - EXACT or pin["box"][3] > spine[1] + EXACT})
+    report.check("pins/spine", sides and not beside, f"{len(sides)} west and east pins, {len(beside)} of them beside a lane instead of the spine"
+                 + (f" ({listed(beside)})" if beside else ""))
+    supplies = [pin for pin in facts["pins"] if pin["type"] in ("POWER", "GROUND")]
+    report.check("pins/supply", supplies and all(pin["layer"] == TOP_TARGETS["supply_pin_layer"] for pin in supplies),
+                 f"{len(supplies)} supply pin shapes, on {' '.join(sorted({pin['layer'] for pin in supplies}))}, {TOP_TARGETS['supply_pin_layer']} wanted")
+
+    # routing layers and the supply layers over the whole die
+    report.check("routing/settings", config.get("MAX_ROUTING_LAYER") == TOP_TARGETS["top_routing_layer"] and plan["routing"][1] == TOP_TARGETS["top_routing_layer"]
+                 and plan["supply_layers"] == TOP_TARGETS["supply_only_layers"],
+                 f"flow routes up to {config.get('MAX_ROUTING_LAYER')}, plan {plan['routing'][1]} with {' '.join(plan['supply_layers'])} for supply")
+    short = []
+    for net in sorted({strap["net"] for strap in facts["straps"]}) or ["none"]:
+        for layer in TOP_TARGETS["strap_layers"]:
+            boxes = [strap["box"] for strap in facts["straps"] if strap["net"] == net and strap["layer"] == layer]
+            pitch = max((plan.get(f"m{layer[1:]}_strap") or {}).get("pitch", 0.0), 1.0)
+            if not boxes or min(box[0] for box in boxes) > core[0] + pitch or max(box[2] for box in boxes) < core[2] - pitch \
+                    or min(box[1] for box in boxes) > core[1] + pitch or max(box[3] for box in boxes) < core[3] - pitch:
+                short.append(f"{net} {layer}")
+    report.check("routing/supply", not short, f"{' '.join(TOP_TARGETS['strap_layers'])} straps of every supply net over the whole core"
+                 + (f", not {listed(short)}" if short else ""))
+
+
+def scan_checks(config, facts, report):
     flops = facts["flops"]
     plain = [flop["master"] for flop in flops if not flop["master"].startswith("SDFH") and not flop["master"].startswith("DFFASRHQN")]
     report.check("scan/flops", not plain, f"{sum(flop['master'].startswith('SDFH') for flop in flops)} scan flops, "
@@ -285,9 +563,42 @@ def main():
     else:
         report.note("scan/chains", f"not stitched yet: the flow has no stitching script, and {looped} scan flops take their own output")
 
-    print(f"check_floorplan: {report.failed} failed")
-    sys.exit(1 if report.failed else 0)
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed or routed level and its flow settings to the floorplan and scan targets.")
+    parser.add_argument("--level", choices=["lane", "top"], default="lane")
+    parser.add_argument("--plan", required=True, help="plan.json written by flow/floorplan.py for the level")
+    parser.add_argument("--config", required=True, help="the level's flow configuration")
+    parser.add_argument("--odb", required=True, help="the placed or routed database")
+    parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        for path in (args.plan, args.config):
+            if not Path(path).is_file():
+                raise CannotRun(f"{path} does not exist")
+        plan = json.loads(Path(args.plan).read_text())
+        if plan.get("level") != args.level:
+            raise CannotRun(f"{args.plan} is the plan of the {plan.get('level')} level")
+        config = read_config(args.config)
+        facts = read_database(args.odb)
+    except (CannotRun, subprocess.TimeoutExpired, json.JSONDecodeError) as error:
+        print(f"check_floorplan {args.level}: FAIL, cannot run: {error}")
+        return 1
+
+    if args.level == "lane":
+        lane_checks(plan, config, facts, args.stage, report)
+    else:
+        top_checks(plan, config, facts, report)
+    scan_checks(config, facts, report)
+
+    if report.failed:
+        print(f"check_floorplan {args.level}: FAIL, {len(report.failed)} of {report.count} checks failed: {listed(report.failed, 8)}")
+        return 1
+    print(f"check_floorplan {args.level}: PASS, {report.count} checks at the {args.stage} stage")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
