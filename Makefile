@@ -22,16 +22,24 @@ LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(LANE
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOORPLAN_DIR=$(TOP_PLAN) \
 	LANE_VIEWS=$(LANE_VIEWS)
 
-.PHONY: help kit lane-plan lane-synth lane-floorplan lane-place lane-views top-plan top-synth top-floorplan top-place lane-paths top-paths \
+.PHONY: help kit lane-plan lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views \
+	top-plan top-synth top-floorplan top-place top-cts top-route top-final lane-paths top-paths bumps signoff-lane signoff-top check-floorplan-top check-floorplan-final \
 	check-floorplan early-lane early-top bench lock ci clean-lane clean-top
 
 help:
 	@echo "make kit              run-time ASAP7 platform without the withdrawn macro"
 	@echo "make lane-place       lane through detailed placement, ending in the flow's gate"
-	@echo "make lane-views       lane abstract and timing views from the placed lane"
+	@echo "make lane-final       lane through clock tree, routing, fill and GDS"
+	@echo "make lane-views       lane abstract and timing views from the routed lane"
 	@echo "make top-place        top through detailed placement, on the lane's views"
+	@echo "make top-final        top through clock tree, routing, fill and GDS"
 	@echo "make lane-paths       worst setup paths of the placed lane at the slow corner"
+	@echo "make signoff-lane     whole sign-off run of the routed lane"
+	@echo "make signoff-top      whole sign-off run of the routed top"
+	@echo "make bumps            the top's supply feed points from its floorplan"
 	@echo "make check-floorplan  placed lane against the floorplan and scan targets"
+	@echo "make check-floorplan-top    placed top against the floorplan and scan targets"
+	@echo "make check-floorplan-final  both routed levels against the floorplan and scan targets"
 	@echo "make early-lane       signoff --early on the placed lane"
 	@echo "make early-top        signoff --early on the top's synthesised netlist"
 	@echo "make bench            signoff lock, design and bench on both levels"
@@ -57,14 +65,26 @@ lane-floorplan: lane-synth
 lane-place: lane-floorplan
 	$(LANE_FLOW) place
 
-lane-views: lane-place
+lane-cts: lane-place
+	$(LANE_FLOW) cts
+
+lane-route: lane-cts
+	$(LANE_FLOW) route
+
+lane-final: lane-route
+	$(LANE_FLOW) finish
+
+# the views come from the routed lane; LANE_VIEW_STAGE=3_place gives views of the placed lane for early top runs
+LANE_VIEW_STAGE ?= 6_final
+
+lane-views: $(if $(filter 6_final,$(LANE_VIEW_STAGE)),lane-final,lane-place)
 	$(MAKE) --no-print-directory $(LANE_VIEWS)/bipred_lane.lef
 
 # views are written one corner a session, slow last since it also writes the abstract
-$(LANE_VIEWS)/bipred_lane.lef: $(LANE_RESULTS)/3_place.odb flow/lane/views.tcl constraints/bipred_lane_func.sdc
+$(LANE_VIEWS)/bipred_lane.lef: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/lane/views.tcl constraints/bipred_lane_func.sdc
 	for corner in typical fast slow; do \
 		$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lane/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner LANE_VIEWS=$(LANE_VIEWS) || exit 1; \
+			VIEW_CORNER=$$corner VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEWS=$(LANE_VIEWS) || exit 1; \
 	done
 
 # top
@@ -80,6 +100,15 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_FLOW) place
 
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
+
 # worst paths of each placed level, in its logs folder as paths.log
 lane-paths: lane-place
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/paths.tcl RUN_LOG_NAME_STEM=paths
@@ -87,10 +116,32 @@ lane-paths: lane-place
 top-paths: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/paths.tcl RUN_LOG_NAME_STEM=paths
 
+# the top's supply feed points for signoff, from its M9 straps
+bumps: top-floorplan
+	openroad -python -exit scripts/bumps.py $(TOP_RESULTS)/2_floorplan.odb signoff/bipred.bumps.toml
+
+# whole sign-off runs of the routed levels
+signoff-lane: lane-final
+	signoff run signoff/bipred_lane.toml
+
+signoff-top: top-final
+	signoff run signoff/bipred.toml
+
 # checks
 check-floorplan: lane-place
-	$(PYTHON) scripts/check_floorplan.py --plan $(LANE_PLAN)/plan.json --config flow/lane/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --level lane --plan $(LANE_PLAN)/plan.json --config flow/lane/config.mk \
 		--odb $(LANE_RESULTS)/3_place.odb --stage placed
+
+check-floorplan-top: top-place
+	$(PYTHON) scripts/check_floorplan.py --level top --plan $(TOP_PLAN)/plan.json --config flow/top/config.mk \
+		--odb $(TOP_RESULTS)/3_place.odb --stage placed
+
+# the routed levels
+check-floorplan-final: lane-final top-final
+	$(PYTHON) scripts/check_floorplan.py --level lane --plan $(LANE_PLAN)/plan.json --config flow/lane/config.mk \
+		--odb $(LANE_RESULTS)/6_final.odb --stage routed
+	$(PYTHON) scripts/check_floorplan.py --level top --plan $(TOP_PLAN)/plan.json --config flow/top/config.mk \
+		--odb $(TOP_RESULTS)/6_final.odb --stage routed
 
 early-lane: lane-place
 	signoff run signoff/bipred_lane.toml --early $(LANE_RESULTS)/3_place.odb

@@ -561,10 +561,16 @@ request. The read data and status come back the same way.
 
 Scan chains are stitched by placement inside each level, one clock domain a
 chain: chains 0 to 6 on ``clk``, chain 7 on ``ring_clk``. At the top, chain i
-runs through the top's own segment and lanes 0 to 7 in turn. In ``shift`` both
+runs through the top's own segment and lanes 0 to 7 in turn. No chain changes
+clock, so no lockup latch is needed. The flops behind one clock gate are kept
+together in a chain, and the gates are walked in columns across the level, so
+that few scan paths join branches of the tree that are clocked apart. The
+``clk`` flops of a level form one sequence, cut into chains 0 to 6 of equal
+length, and no chain ends on the first stage of a synchroniser. In ``shift`` both
 clocks run at 10 ns, and ``scan_en`` and ``test_mode`` are held at 1 by case
-analysis. In the RTL the scan outputs are tied low and the chains are added by the
-flow.
+analysis. The tester changes ``scan_en`` and ``test_mode`` only while both
+clocks are stopped, so the flow bounds their setup and checks no hold on them.
+In the RTL the scan outputs are tied low and the chains are added by the flow.
 
 Floorplan
 ---------

@@ -1,4 +1,4 @@
-include = "signoff/bipred.limits.toml"
+include = ["signoff/bipred.limits.toml", "signoff/bipred.bumps.toml"]
 design = "designs/bipred.json"
 
 # the database that the layout checks read; -D stage=3_place reads the placed one while the flow goes no further

@@ -6,7 +6,8 @@ export DESIGN_NICKNAME = bipred_lane
 export RTL_DIR ?= $(PROJECT)/rtl
 export VERILOG_FILES = $(RTL_DIR)/bipred_pkg.sv $(filter-out %/bipred_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT)/constraints/bipred_lane_func.sdc
+export BIPRED_FUNC_SDC = $(PROJECT)/constraints/bipred_lane_func.sdc
+export SDC_FILE = $(PROJECT)/flow/lane/flow.sdc
 export BIPRED_SDC = $(SDC_FILE)
 
 # window macro from the run-time kit
@@ -36,8 +37,9 @@ export MACRO_ROWS_HALO_Y = 2
 
 # scan
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
-export SCAN_STITCH_TCL ?=
+export SCAN_STITCH_TCL ?= $(PROJECT)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
+export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk 4:clk 5:clk 6:clk 7:ring_clk
 
 # placement, ending in the gate on constraints, macros and supplies
 export PLACE_DENSITY = 0.60
@@ -48,6 +50,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # clock tree and repair against the propagated clock
+export PROJECT_FLOW = $(PROJECT)/flow
+export PRE_CTS_TCL = $(PROJECT)/flow/common/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -1,4 +1,4 @@
-# timing view and abstract of the placed lane, one corner a session
+# timing view and abstract of the lane, one corner a session
 # With several corners loaded, write_timing_model gives every view the slow corner's clock-to-output, which hides hold misses at the top.
 set corner $::env(VIEW_CORNER)
 set out $::env(LANE_VIEWS)
@@ -7,20 +7,35 @@ file mkdir $out
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
+
+# parasitics ahead of the constraints that take the mean clock arrival: extracted from the routed wires, or estimated
+# from the placement for early views
+source $::env(PROJECT_FLOW)/common/set_rc.tcl
+if {$::env(VIEW_STAGE) eq "6_final"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # the port driver stays out of the views, since write_timing_model would count it into every arc
-set source [open $::env(BIPRED_SDC)]
+# The views take the flow's constraints, with both test controls free, so that the scan pins have arcs in every mode.
+set source [open $::env(BIPRED_FUNC_SDC)]
 set text [read $source]
 close $source
 set view_sdc $out/bipred_lane_views.sdc
 set sink [open $view_sdc w]
 puts $sink [regsub -all -line {^\s*set_driving_cell\s.*$} $text {}]
 close $sink
-read_sdc $view_sdc
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set ::env(BIPRED_FUNC_SDC) $view_sdc
+if {$::env(VIEW_STAGE) eq "6_final"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(BIPRED_SDC)
+if {$::env(VIEW_STAGE) eq "6_final"} {
+  set_propagated_clock [all_clocks]
+}
 write_timing_model -library_name bipred_lane_$corner -cell_name bipred_lane $out/bipred_lane_$corner.lib
 
 # abstract, closed on M1 to M5 and on M6 outside the reserved bands

@@ -7,12 +7,16 @@ export RTL_DIR ?= $(PROJECT)/rtl
 export VERILOG_FILES = $(RTL_DIR)/bipred_pkg.sv $(filter-out %/bipred_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = bipred_lane
-export SDC_FILE = $(PROJECT)/constraints/bipred_func.sdc
+export BIPRED_FUNC_SDC = $(PROJECT)/constraints/bipred_func.sdc
+export SDC_FILE = $(PROJECT)/flow/top/flow.sdc
 export BIPRED_SDC = $(SDC_FILE)
 
-# the lane's abstract and timing views, written from its placed database, and the window macro that the lane's RTL names
+# the lane's abstract and timing views, written from its routed database, and the window macro that the lane's RTL names
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/bipred_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/bipred_lane_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# the lanes' layout, from the lane's own run, merged into the top's GDS
+export ADDITIONAL_GDS = $(LANE_GDS)
 
 # synthesis
 export CORNER = WC
@@ -36,18 +40,28 @@ export MACRO_ROWS_HALO_Y = 2
 
 # scan
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
-export SCAN_STITCH_TCL ?=
+export SCAN_STITCH_TCL ?= $(PROJECT)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
+export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk 4:clk 5:clk 6:clk 7:ring_clk
+export SCAN_TAIL_INST = u_lane0
+
 
 # placement, ending in the gate on constraints, macros and supplies
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/gate.tcl
 
-# routing up to M7, with M8 and M9 for supply only
+# routing up to M7, with M8 and M9 for supply only, and clock wires on M5 to M7
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
 
 # clock tree and repair against the propagated clock
+export PROJECT_FLOW = $(PROJECT)/flow
+export PRE_CTS_TCL = $(PROJECT)/flow/top/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# final report with resistance on the supply layers M8 and M9
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/common/set_rc.tcl
