@@ -56,6 +56,46 @@ foreach entry $::macro_clock_pins {
   puts "post_cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName]"
 }
 
+# each output port on a net of its own, driven by a buffer
+# Stitching can end a chain on a flop whose output also feeds logic; that port then met the logic with no buffer
+# between. Ports that a hardened block drives are the block's own outputs and stay as they are.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {$loads == 0 && [llength [$net getBTerms]] == 1 && [string match BUF* $master]} {
+    continue
+  }
+  set name "port_buffer_[regsub -all {\W} [$bterm getName] _]"
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set port_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  incr port_buffers
+}
+global_connect
+puts "post_cts: $port_buffers output ports given a buffer of their own"
+
 # port budgets count from the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(BIPRED_SDC)

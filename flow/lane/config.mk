@@ -45,6 +45,10 @@ export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk 4:clk 5:clk 6:clk 7:ring_clk
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/gate.tcl
 
+# slew repaired with 20% margin at placement and global routing: the first routed lane's scan-in wires came out
+# up to 18% over the limit that the repair had met on estimated parasitics
+export SLEW_MARGIN = 20
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -53,6 +57,10 @@ export MAX_ROUTING_LAYER = M6
 export PROJECT_FLOW = $(PROJECT)/flow
 export PRE_CTS_TCL = $(PROJECT)/flow/common/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Clusters of at most 10 sinks within 40 um: with clusters sized by the buffer's load limit alone, two gated leaf nets
+# spread over the lane and reached 81 ps of clock slew at TT in the first routed lane.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -sink_clustering_size 10 \
+	-sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

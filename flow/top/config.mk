@@ -60,10 +60,16 @@ export PROJECT_FLOW = $(PROJECT)/flow
 export PRE_CTS_TCL = $(PROJECT)/flow/top/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The tree builder clustered the lanes' clock pins up to 437 um apart by default, which left 494 ps of slew at a lane pin.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -macro_clustering_size 4 -macro_clustering_max_diameter 20
+# Register clusters of at most 10 sinks within 40 um: sized by the buffer's load limit alone, collector leaf nets reached
+# 81 ps of clock slew at TT in top-route-1.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -macro_clustering_size 4 \
+	-macro_clustering_max_diameter 20 -sink_clustering_size 10 -sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# 30 ps of hold margin: with 10, top-route-1 missed hold by up to 27 ps at FF between spine registers after routing
+export HOLD_SLACK_MARGIN = 30
+# slew repaired with 20% margin, as in the lane
+export SLEW_MARGIN = 20
 
 # final report with resistance on the supply layers M8 and M9
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/common/set_rc.tcl
