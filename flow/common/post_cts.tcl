@@ -1,39 +1,40 @@
-# macro clock pins on the nearest ungated leaf of the register tree that comes from their own clock
-proc leaf_nets {root} {
-  set leaves {}
+# macro clock pins on the nearest ungated net of the tree that comes from their own clock
+# Every net that the root reaches through buffers alone is a candidate, whether it feeds registers or clock gates.
+# Leaves of ungated registers lie far from the windows, whose own neighbours sit behind clock gates, and come late:
+# on such a leaf the first rebuilt lane had 187 ps of wire delay and 423 ps of slew at a window's clock pin, and a
+# hold miss of 269 ps at FF at its data pins. A clock gate's branch is never taken, since its clock stops while the
+# gate is closed.
+proc tree_nets {root} {
+  set nets {}
   set pending [list $root]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set registers 0
+    lappend nets $net
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal] || [$pin isInputSignal] == 0} {
         continue
       }
-      set master [[$pin getInst] getMaster]
-      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-        incr registers
-      } elseif {[string match {BUF*} [$master getName]]} {
-        # A clock gate's branch is never taken, since its clock stops while the gate is closed.
+      if {[string match {BUF*} [[[$pin getInst] getMaster] getName]]} {
         set output [[$pin getInst] findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
         }
       }
     }
-    if {$registers} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $nets
 }
 
 foreach entry $::macro_clock_pins {
   lassign $entry pin root
-  lassign [[$pin getInst] getLocation] x y
+  lassign [$pin getAvgXY] found x y
+  if {!$found} {
+    lassign [[$pin getInst] getLocation] x y
+  }
   set best ""
   set best_distance 0
-  foreach net [leaf_nets $root] {
+  foreach net [tree_nets $root] {
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} {
         continue
@@ -41,7 +42,10 @@ foreach entry $::macro_clock_pins {
       if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         continue
       }
-      lassign [[$driver getInst] getLocation] dx dy
+      lassign [$driver getAvgXY] found dx dy
+      if {!$found} {
+        lassign [[$driver getInst] getLocation] dx dy
+      }
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
@@ -53,7 +57,8 @@ foreach entry $::macro_clock_pins {
     set best $root
   }
   $pin connect $best
-  puts "post_cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName]"
+  set microns [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  puts "post_cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName], driver [format %.1f $microns] um away"
 }
 
 # each output port on a net of its own, driven by a buffer
