@@ -56,10 +56,22 @@ foreach entry $::macro_clock_pins {
   if {$best eq ""} {
     set best $root
   }
-  $pin connect $best
-  set microns [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-  puts "post_cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName], driver [format %.1f $microns] um away"
+  # a clock buffer of the tree's kind beside the pin drives it alone, since the net's own loads and a wire of up to
+  # 50 um gave 91 ps of slew at TT at one window's clock pin
+  set block [ord::get_db_block]
+  set name "macro_clkbuf_[regsub -all {\W} [[$pin getInst] getName] _]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] $name]
+  set pin_net [odb::dbNet_create $block ${name}_net]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $pin_net
+  $pin connect $pin_net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set microns [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]
+  puts "post_cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName] through $name, driver [format %.1f $microns] um away"
 }
+global_connect
 
 # each output port on a net of its own, driven by a buffer
 # Stitching can end a chain on a flop whose output also feeds logic; that port then met the logic with no buffer

@@ -57,10 +57,11 @@ export MAX_ROUTING_LAYER = M6
 export PROJECT_FLOW = $(PROJECT)/flow
 export PRE_CTS_TCL = $(PROJECT)/flow/common/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Clusters of at most 10 sinks within 40 um: with clusters sized by the buffer's load limit alone, two gated leaf nets
-# spread over the lane and reached 81 ps of clock slew at TT in the first routed lane.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -sink_clustering_size 10 \
-	-sink_clustering_max_diameter 40
+# Clusters of at most 8 sinks within 30 um: with clusters sized by the buffer's load limit alone, two gated leaf nets
+# spread over the lane and reached 81 ps of clock slew at TT in the first routed lane; at 10 sinks within 40 um the
+# placement estimate still read 57.6 ps against the limit of 60.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -sink_clustering_size 8 \
+	-sink_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
