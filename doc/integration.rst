@@ -186,9 +186,8 @@ Each level has eight chains, stitched by placement after global placement
 of a level are cut into chains 0 to 6 of equal length, and chain 7 holds the
 ``ring_clk`` flip-flops. No chain changes clock, so no lockup latch is needed.
 All flip-flops are scan flip-flops (``SDFH*``) except the first two stages of
-each reset synchroniser. At the top, chain k runs from ``scan_in[k]`` through
-lanes 0 to 7 in order, as the RTL wires them, then through the top's own
-flip-flops to ``scan_out[k]``.
+each reset synchroniser. At the top, chain k runs from ``scan_in[k]`` through the
+top's own flip-flops, then through lanes 0 to 7 in order, to ``scan_out[k]``.
 The kit's scan flip-flop has only an inverted output, so a chain's output
 repeats its input either true or inverted.
 

@@ -1,7 +1,6 @@
 # scan chains stitched by placement, one clock domain a chain
-# SCAN_CHAINS lists each chain as index:clock port. Chain k starts at the net of port scan_in[k], or at that of pin
-# scan_out[k] of SCAN_HEAD_INST where the chain comes out of a hardened block, and ends at port scan_out[k], or at pin
-# scan_in[k] of SCAN_TAIL_INST where the chain goes on through a hardened block.
+# SCAN_CHAINS lists each chain as index:clock port. Chain k starts at the net of port scan_in[k] and ends at port
+# scan_out[k], or at pin scan_in[k] of SCAN_TAIL_INST where the chain goes on through a hardened block.
 set block [ord::get_db_block]
 
 proc scan_fail {message} {
@@ -42,20 +41,8 @@ proc scan_clock_port {iterm} {
   return ""
 }
 
-# the net of SCAN_HEAD_INST's scan output, the net that a port's buffer passes on, or the port's own net
+# the net that a port's buffer passes on, or the port's own net
 proc scan_head_net {block name} {
-  if {[info exists ::env(SCAN_HEAD_INST)] && $::env(SCAN_HEAD_INST) ne ""} {
-    set inst [$block findInst $::env(SCAN_HEAD_INST)]
-    if {$inst eq "NULL"} {
-      scan_fail "no instance $::env(SCAN_HEAD_INST)"
-    }
-    set pin_name [string map {scan_in scan_out} $name]
-    set pin [$inst findITerm $pin_name]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-      scan_fail "$::env(SCAN_HEAD_INST) has no connected pin $pin_name"
-    }
-    return [$pin getNet]
-  }
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     scan_fail "no port $name"

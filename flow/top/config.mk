@@ -43,10 +43,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
 export SCAN_STITCH_TCL ?= $(PROJECT)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
 export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk 4:clk 5:clk 6:clk 7:ring_clk
-# The top's own flops follow the lanes: each chain runs as the RTL wires it from scan_in through lanes 0 to 7, then
-# through the top's flops to scan_out. Stitched ahead of lane 0, the chains had rewired its scan inputs, which the
-# equivalence check compares.
-export SCAN_HEAD_INST = u_lane7
+export SCAN_TAIL_INST = u_lane0
 
 
 # placement, ending in the gate on constraints, macros and supplies
