@@ -66,8 +66,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 	-macro_clustering_max_diameter 20 -sink_clustering_size 10 -sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
-# 30 ps of hold margin: with 10, top-route-1 missed hold by up to 27 ps at FF between spine registers after routing
-export HOLD_SLACK_MARGIN = 30
+# 10 ps of hold margin. top-route-1 missed hold by up to 27 ps at FF between spine registers after routing with it,
+# but at 30 ps the tree stage's repair stopped at the resizer's buffer limit (RSZ-0060, 4,912 buffers); the misses
+# left after routing are for an ECO on the routed top.
+export HOLD_SLACK_MARGIN = 10
 # slew repaired with 20% margin, as in the lane
 export SLEW_MARGIN = 20
 
