@@ -121,7 +121,12 @@ Clocks and resets
 up the centre channel, which has no rows. flow/top/pre_cts.tcl places a buffer
 (``clock_root_clk``, ``clock_root_ring_clk``) in the middle row of the spine
 above each clock port and moves the port's loads onto it, so the top's trees
-start at the spine's centre. Each lane's trees start at its clock pins.
+start at the spine's centre. Each lane's trees start at its clock pins. The
+four window macros of a lane are kept out of the lane's tree builder
+(flow/common/pre_cts.tcl), which would put them on a tree of their own, and are
+hung after it (flow/common/post_cts.tcl) on the nearest net that the ``clk``
+port reaches through buffers alone, ahead of every clock gate, each through a
+clock buffer beside its clock pin.
 The top's clock tree synthesis takes the lanes' insertion delay from their
 Liberty views and reaches the lane pins early by that amount, so that lane and
 spine registers are balanced. A chip-level tool that rebuilds or times the top's
