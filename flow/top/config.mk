@@ -60,10 +60,11 @@ export PROJECT_FLOW = $(PROJECT)/flow
 export PRE_CTS_TCL = $(PROJECT)/flow/top/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The tree builder clustered the lanes' clock pins up to 437 um apart by default, which left 494 ps of slew at a lane pin.
-# Register clusters of at most 10 sinks within 40 um: sized by the buffer's load limit alone, collector leaf nets reached
-# 81 ps of clock slew at TT in top-route-1.
+# Register clusters are sized by the buffer's load limit. Fixed clusters of 10 sinks within 40 um, tried against the
+# 81 ps of clock slew at ten collector registers in top-route-1, left 2,335 hold misses after the tree, up to 132 ps
+# at the input port registers, and hold repair stopped at the resizer's buffer limit (RSZ-0060, 4,911 buffers).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -macro_clustering_size 4 \
-	-macro_clustering_max_diameter 20 -sink_clustering_size 10 -sink_clustering_max_diameter 40
+	-macro_clustering_max_diameter 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
 # 10 ps of hold margin. top-route-1 missed hold by up to 27 ps at FF between spine registers after routing with it,
