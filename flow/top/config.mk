@@ -67,6 +67,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 	-macro_clustering_max_diameter 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
+# Hold is repaired at global routing only. On placement parasitics after the tree, the top's hold repair ran into the
+# resizer's buffer limit (RSZ-0060 after about 4,900 buffers, at hold margins of 10 and 30 ps); in top-route-1 the
+# repair at this stage added 155 buffers and the one at global routing met hold with 1,045.
+export CTS_REPAIR_SETUP_ONLY = 1
 # 10 ps of hold margin. top-route-1 missed hold by up to 27 ps at FF between spine registers after routing with it,
 # but at 30 ps the tree stage's repair stopped at the resizer's buffer limit (RSZ-0060, 4,912 buffers); the misses
 # left after routing are for an ECO on the routed top.
