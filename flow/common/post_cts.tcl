@@ -118,11 +118,7 @@ set ::clock_tree_built 1
 read_sdc $::env(BIPRED_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-if {[env_var_equals CTS_REPAIR_SETUP_ONLY 1]} {
-  repair_timing_helper -setup
-} else {
-  repair_timing_helper
-}
+repair_timing_helper
 detailed_placement
 
 # the stage's report, after repair against the built tree

@@ -60,23 +60,11 @@ export PROJECT_FLOW = $(PROJECT)/flow
 export PRE_CTS_TCL = $(PROJECT)/flow/top/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The tree builder clustered the lanes' clock pins up to 437 um apart by default, which left 494 ps of slew at a lane pin.
-# Register clusters are sized by the buffer's load limit. Fixed clusters of 10 sinks within 40 um, tried against the
-# 81 ps of clock slew at ten collector registers in top-route-1, left 2,335 hold misses after the tree, up to 132 ps
-# at the input port registers, and hold repair stopped at the resizer's buffer limit (RSZ-0060, 4,911 buffers).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -macro_clustering_size 4 \
 	-macro_clustering_max_diameter 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
-# Hold is repaired at global routing only. On placement parasitics after the tree, the top's hold repair ran into the
-# resizer's buffer limit (RSZ-0060 after about 4,900 buffers, at hold margins of 10 and 30 ps); in top-route-1 the
-# repair at this stage added 155 buffers and the one at global routing met hold with 1,045.
-export CTS_REPAIR_SETUP_ONLY = 1
-# 10 ps of hold margin. top-route-1 missed hold by up to 27 ps at FF between spine registers after routing with it,
-# but at 30 ps the tree stage's repair stopped at the resizer's buffer limit (RSZ-0060, 4,912 buffers); the misses
-# left after routing are for an ECO on the routed top.
 export HOLD_SLACK_MARGIN = 10
-# slew repaired with 20% margin, as in the lane
-export SLEW_MARGIN = 20
 
 # final report with resistance on the supply layers M8 and M9
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/common/set_rc.tcl
