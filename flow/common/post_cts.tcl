@@ -98,13 +98,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {$loads == 0 && [llength [$net getBTerms]] == 1 && [string match BUF* $master]} {
     continue
   }
+  # The port keeps its net, which carries its name, and the driver and the logic move to a new one; moving the port
+  # instead left a net of the port's name behind the buffer, which the written netlist joined to the port (a loop).
   set name "port_buffer_[regsub -all {\W} [$bterm getName] _]"
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
-  set port_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $port_net
+  set logic_net [odb::dbNet_create [ord::get_db_block] ${name}_in]
+  foreach pin [$net getITerms] {
+    $pin disconnect
+    $pin connect $logic_net
+  }
+  [$inst findITerm A] connect $logic_net
+  [$inst findITerm Y] connect $net
   set box [$bterm getBBox]
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
