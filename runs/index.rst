@@ -130,6 +130,17 @@ does not give them.
      - 2 (router)
      - 8,683 (52.3%)
      - first_pass.rst
+   * - ``lane-route-3``
+     - lane
+     - ``c36c2c9``
+     - GDS
+     - -4.9 (sign-off, SS)
+     - -4.9
+     - +2.3 (sign-off, FF)
+     - 0
+     - 2 (router)
+     - 8,706 (52.0%)
+     - second_pass.rst
    * - ``top-route-1``
      - top
      - ``7058900``
@@ -218,6 +229,13 @@ does not give them.
      -
      -
      - lane_place.rst
+
+``ci-trial-4`` ran .ci/run on a clean clone of ``7afde4e`` with an empty HOME
+and only /usr/local/bin, /usr/bin and /bin on the path, beside the lane's
+detailed routing: 11 steps passed and none failed in 30 minutes. The run before
+it, on ``64f000b``, was stopped in its first minute after pip refused to install
+pytest into the system's Python ('externally-managed-environment'), which
+``7afde4e`` answers by installing it from apt.
 
 ``ci-trial-3`` ran .ci/run on a clean clone of ``317eb50`` with an empty HOME,
 beside the other runs at low priority: 11 steps passed and none failed. The lane
