@@ -102,6 +102,13 @@ floorplan and is not done here.
 Finish and checks of ``lane-route-3``
 -------------------------------------
 
+.. image:: bipred_lane_route.png
+   :width: 160
+
+The routed lane of ``lane-route-3`` (scripts/layout_picture.py on its
+``6_final.odb``): the four window macros in blue at the top corners, the cells in
+green, and the M6 bands reserved for the top in beige.
+
 The flow's final report (SS, the flow's extracted parasitics): setup -4.9 ps at
 ``u_control.g_reference[0].port_data[72]``, hold +0.87 ps, no slew, capacitance
 or fanout violator; 50,564 standard cells with 2,798 taps, and 4 macros. The GDS
