@@ -18,6 +18,10 @@ MACRO = "fakeram_256x64"
 MACRO_WIDTH = 16.72
 MACRO_HEIGHT = 42.0
 HALO = 2.0
+# a gap of two M4 tracks between each window's two macros: the kit macro's lowest M4 pin (rd_out[0]) lies 0.048 um
+# above its edge, and the wide-metal spacing of 0.072 um to the abutting macro's obstruction broke at that pin in both
+# routed lanes that had the macros abutting
+WINDOW_GAP = 2 * M4_PITCH
 
 # lane outline for 52% utilisation of the routed lane: cell area after the scan swap, and the growth measured on the first routed lane
 SCAN_CELL_AREA = 7760.0
@@ -93,7 +97,7 @@ def lane_plan():
     west_x = core[0]
     east_x = snap_down(core[2] - MACRO_WIDTH, SITE_WIDTH, core[0])
     high_y = snap_down(core[3] - MACRO_HEIGHT, M4_PITCH)
-    low_y = round(high_y - MACRO_HEIGHT, 4)
+    low_y = round(high_y - MACRO_HEIGHT - WINDOW_GAP, 4)
     macros = []
     for window, x, orient in (("u_window0", west_x, "MY"), ("u_window1", east_x, "R0")):
         for half, y in (("u_ram_lo", low_y), ("u_ram_hi", high_y)):

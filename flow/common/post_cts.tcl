@@ -73,6 +73,46 @@ foreach entry $::macro_clock_pins {
 }
 global_connect
 
+# long clock wires buffered, then a clock buffer beside each register clock pin still over the limit at the slow corner
+# The tree builder leaves some registers on branch nets far from their driver: routed, the lane of c36c2c9 reached
+# 79.3 ps of clock slew at TT at u_control.word_valid[1], against the limit of 60. On that lane's tree stage this repair
+# left no register clock pin over 60 ps at SS on estimated wires. At the top the clock wires cross the lanes, and
+# the repair stays off there (CLOCK_SINK_SLEW unset).
+if {[info exists ::env(CLOCK_SINK_SLEW)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(BIPRED_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(CLOCK_SINK_WIRE)
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set sink_buffers 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $::env(CLOCK_SINK_SLEW)} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set name "clock_sink_buffer_[regsub -all {\W} [[$iterm getInst] getName] _]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] $name]
+    set sink_net [odb::dbNet_create $block ${name}_net]
+    $sink_net setSigType CLOCK
+    set net [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $sink_net
+    $iterm connect $sink_net
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr sink_buffers
+  }
+  global_connect
+  puts "post_cts: $sink_buffers register clock pins given a clock buffer beside them"
+}
+
 # each output port on a net of its own, driven by a buffer
 # Stitching can end a chain on a flop whose output also feeds logic; that port then met the logic with no buffer
 # between. Ports that a hardened block drives are the block's own outputs and stay as they are.

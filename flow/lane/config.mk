@@ -63,5 +63,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -sink_clustering_size 8 \
 	-sink_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING = 1
+# after the tree, clock wires over 40 um are buffered and each register clock pin over 60 ps of slew at SS gets a clock
+# buffer beside it (flow/common/post_cts.tcl)
+export CLOCK_SINK_WIRE = 40
+export CLOCK_SINK_SLEW = 60
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
