@@ -448,6 +448,8 @@ module bipred
   );
 
   assign ring_out = ring_link[LANES];
-  assign scan_out = scan_link[LANES];
+  // scan outputs held low outside shift: the chain's last flop has no reset, so an ungated output stayed unknown
+  // after reset in the functional mode
+  assign scan_out = scan_link[LANES] & {8{scan_en}};
 
 endmodule
