@@ -22,17 +22,17 @@ LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(LANE
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOORPLAN_DIR=$(TOP_PLAN) \
 	LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_RESULTS)/6_final.gds
 
-.PHONY: help kit lane-plan lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views \
-	top-plan top-synth top-floorplan top-place top-cts top-route top-final top-views lane-paths top-paths bumps signoff-lane signoff-top check-floorplan-top check-floorplan-final \
+.PHONY: help kit lane-plan lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-views \
+	top-plan top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views lane-paths top-paths bumps signoff-lane signoff-top check-floorplan-top check-floorplan-final \
 	check-floorplan early-lane early-top bench lock ci clean-lane clean-top checks signoff
 
 help:
 	@echo "make kit              run-time ASAP7 platform without the withdrawn macro"
 	@echo "make lane-place       lane through detailed placement, ending in the flow's gate"
-	@echo "make lane-final       lane through clock tree, routing, fill and GDS"
+	@echo "make lane-final       lane through clock tree, routing, ECO, fill and GDS"
 	@echo "make lane-views       lane abstract and timing views from the routed lane"
 	@echo "make top-place        top through detailed placement, on the lane's views"
-	@echo "make top-final        top through clock tree, routing, fill and GDS"
+	@echo "make top-final        top through clock tree, routing, ECO, fill and GDS"
 	@echo "make top-views        the unit's abstract and timing views from the routed top"
 	@echo "make lane-paths       worst setup paths of the placed lane at the slow corner"
 	@echo "make signoff-lane     whole sign-off run of the routed lane"
@@ -74,7 +74,16 @@ lane-cts: lane-place
 lane-route: lane-cts
 	$(LANE_FLOW) route
 
-lane-final: lane-route
+# ECO on the routed lane: setup and hold repaired on the routed wires' parasitics, the touched nets routed again
+# (flow/common/eco.tcl); it rewrites 5_route.odb from the router's output 5_3_fillcell.odb
+lane-eco: lane-route
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_eco.done
+
+$(LANE_RESULTS)/5_4_eco.done: $(LANE_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+lane-final: lane-eco
 	$(LANE_FLOW) finish
 
 # the views come from the routed lane; LANE_VIEW_STAGE=3_place gives views of the placed lane for early top runs
@@ -109,7 +118,14 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_FLOW) route
 
-top-final: top-route
+top-eco: top-route
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.done
+
+$(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+top-final: top-eco
 	$(TOP_FLOW) finish
 
 # the unit's abstract and timing views for the chip, from the routed top
