@@ -14,6 +14,16 @@ module burst_in (
   output logic         head_last
 );
 
+  // The checks wait for the first reset, since registers hold random values until then in a gate-level run of the
+  // lanes, whose bench simulates this module as RTL from random starts.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic              transfer;
   logic              port_clk;
   logic              port_valid;
@@ -148,7 +158,7 @@ module burst_in (
   assign head_last = flags[0][1];
 
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       assert (!(port_valid && !pop && fill[2]));
       assert (!pop || head_valid);
     end

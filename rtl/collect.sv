@@ -13,6 +13,16 @@ module collect (
   output logic [15:0] row_tag
 );
 
+  // The checks wait for the first reset, since registers hold random values until then in a gate-level run of the
+  // lanes, whose bench simulates this module as RTL from random starts.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic             sample_valid;
   logic [9:0]       sample_data;
   logic             row_clk;
@@ -100,7 +110,7 @@ module collect (
 
   // the lane's credits keep a ninth sample away from a full row that cannot leave
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       assert (!sample_valid || !full || row_room);
     end
   end

@@ -15,6 +15,16 @@ module desc_in
   output logic [1:0]        head_single
 );
 
+  // The checks wait for the first reset, since registers hold random values until then in a gate-level run of the
+  // lanes, whose bench simulates this module as RTL from random starts.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int FIELD_BITS = 105;
   localparam int ENTRY_BITS = FIELD_BITS + 1 + 16;
 
@@ -193,7 +203,7 @@ module desc_in
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       assert (!(decode_valid && !pop && fill[3]));
       assert (!head_valid || (head_single[0] == (head_bursts[0] == 6'd1) && head_single[1] == (head_bursts[1] == 6'd1)));
       assert (!pop || head_valid);

@@ -26,6 +26,16 @@ module dispatch
   output logic                   burst_error
 );
 
+  // The checks wait for the first reset, since registers hold random values until then in a gate-level run of the
+  // lanes, whose bench simulates this module as RTL from random starts.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int ROUTE_DEPTH = 8;
   localparam int ROUTE_BITS = LANES + 9;
 
@@ -122,7 +132,7 @@ module dispatch
         assign wins[other] = !candidate[other] || prefer[lane][other];
 
         always_ff @(posedge clk) begin
-          if (!core_reset) begin
+          if (checks_armed && !core_reset) begin
             assert (prefer[lane][other] == ((occupied[other] & ~occupied[lane]) != 4'd0
                     || ((occupied[lane] & ~occupied[other]) == 4'd0
                     && (lane < other ? turn_mask[lane] || !turn_mask[other] : turn_mask[lane] && !turn_mask[other]))));
@@ -141,7 +151,7 @@ module dispatch
     assign chosen[lane] = candidate[lane] && wins == '1;
 
     always_ff @(posedge clk) begin
-      if (!core_reset) begin
+      if (checks_armed && !core_reset) begin
         assert (tag_room[lane] == (!tags[lane][7] || tag_popped[lane]));
       end
     end
@@ -279,14 +289,14 @@ module dispatch
       end
 
       always_ff @(posedge clk) begin
-        if (!core_reset) begin
+        if (checks_armed && !core_reset) begin
           assert (!(credit_pulse[lane][r] && credit[lane][r][3]));
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!core_reset) begin
+      if (checks_armed && !core_reset) begin
         assert (!(taken && occupied[lane][3]));
         assert (taken == (load && chosen[lane]));
         assert (!tag_pop[lane] || (tag_popped[lane] ? tags[lane][1] : tags[lane][0]));
@@ -366,7 +376,7 @@ module dispatch
     end
 
     always_ff @(posedge clk) begin
-      if (!core_reset) begin
+      if (checks_armed && !core_reset) begin
         assert (!(desc_pop && !route_pop[r] && route_fill[r][7]));
         assert (!route_fill[r][0] || head_last[r] == (route_index[r] + 6'd1 == head_bursts[r]));
         assert (!route_fill[r][0] || head_discard[r] || (head_lane[r] != '0 && (head_lane[r] & (head_lane[r] - 1'b1)) == '0));
