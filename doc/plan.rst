@@ -601,8 +601,9 @@ Inside a lane the two windows stand at the far end from the pins, one on each
 long edge, each window's two macros stacked to 84.096 um, with a gap of two M4
 tracks (0.096 um) between them: the macro's lowest M4 pin lies 0.048 um above
 its edge, and abutted, the router found it 0.048 um from the lower macro's
-obstruction, where the wide-metal spacing is 0.072 um. The plan's 84 um is
-therefore missed by 0.096 um, and the floorplan check reports it. The west macros are
+obstruction, where the wide-metal spacing is 0.072 um. This departs from the
+plan's 84 um by 0.096 um; the floorplan check measures the span and the gap
+against the plan's 84 um and this gap. The west macros are
 mirrored (MY), so every macro's pins face the lane's centre. The alignment logic
 and horizontal filters sit between the windows, the transpose buffers and
 vertical filters below them, and the queue, blend, output register and

@@ -147,7 +147,7 @@ def lane_plan():
         {"name": "samples", "ports": ["smp_*"]},
     ]
 
-    return {"level": "lane", "die": die, "core": core, "macros": macros, "halo": HALO, "edge": "bottom",
+    return {"level": "lane", "die": die, "core": core, "macros": macros, "halo": HALO, "window_gap": WINDOW_GAP, "edge": "bottom",
             "pin_layer": "M5", "pin_slots": slots, "pin_groups": groups, "group_gap": 4,
             "m6_tracks": tracks, "bands": bands, "band_period": period, "m6_offsets": m6_offsets,
             "m5_strap": M5_STRAP | {"offset": m5_offset}, "m6_strap": M6_STRAP, "routing": ["M1", "M6"], "supply_pins": "M6"}

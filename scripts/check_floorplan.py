@@ -335,8 +335,14 @@ def lane_checks(plan, config, facts, stage, report):
         if len(column) == 2:
             stacked = column[1]["box"][1] - column[0]["box"][3]
             span = column[1]["box"][3] - column[0]["box"][1]
-            report.check(f"macros/window/{'west' if side else 'east'}", abs(stacked) < 0.01 and abs(span - TARGETS["window_height_um"]) < 0.01
-                         and abs(column[0]["box"][0] - column[1]["box"][0]) < 0.01, f"two macros stacked to {span:g} um")
+            # The plan stacks the two macros to 84 um; the floorplan leaves a gap of two M4 tracks between them, since
+            # the upper macro's lowest M4 pin lies 0.048 um above its edge and broke the wide-metal spacing when abutted.
+            gap = plan.get("window_gap", 0.0)
+            report.check(f"macros/window/{'west' if side else 'east'}", abs(stacked - gap) < 0.001
+                         and abs(span - TARGETS["window_height_um"] - gap) < 0.001
+                         and abs(column[0]["box"][0] - column[1]["box"][0]) < 0.01,
+                         f"two macros stacked to {span:g} um, {stacked:g} um apart: the plan's {TARGETS['window_height_um']:g} um"
+                         f" and the floorplan's gap of {gap:g} um")
         else:
             report.check(f"macros/window/{'west' if side else 'east'}", False, f"{len(column)} macros on that side, 2 wanted")
     for entry in plan["macros"]:
