@@ -49,19 +49,4 @@ foreach clock {clk ring_clk} {
   $root setPlacementStatus PLACED
   puts "pre_cts: $clock drives clock_root_$clock at ([ord::dbu_to_microns $x], [ord::dbu_to_microns [$row_box yMin]]), which drives [llength $loads] loads"
 }
-
-# clock gates at the drive of a tree buffer
-# An ICGx1 took 146 ps into the first buffer of the burst port's gated tree, so the tree builder clocked that gate
-# 410 ps ahead of the mean arrival and its enable from ref_valid missed setup by 127 ps at global routing. With a
-# stronger gate the gated branch is shorter and the builder moves the gate later.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-set gates 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-    $inst swapMaster $gate_master
-    incr gates
-  }
-}
-puts "pre_cts: $gates clock gates resized to [$gate_master getName]"
-
 global_connect
