@@ -68,6 +68,9 @@ lassign [eco_state $block] insts_before nets_before
 
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+  source $::env(ECO_EDIT_TCL)
+}
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

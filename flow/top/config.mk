@@ -68,3 +68,6 @@ export HOLD_SLACK_MARGIN = 10
 
 # final report with resistance on the supply layers M8 and M9
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/common/set_rc.tcl
+
+# ECO on the routed top: the burst port's clock gate moved later in the tree before the repair
+export ECO_EDIT_TCL = $(PROJECT)/flow/top/eco_gate.tcl

@@ -1,0 +1,19 @@
+# burst port clock gate clocked later
+# The port gate's enable comes from ref_valid, which the port budget leaves 500 ps after the mean clock arrival, but
+# the tree clocks the gate early because its ICGx1 is slow into its gated branch (146 ps into the first buffer). An
+# ICGx4 clocks the port registers about 100 ps earlier, and seven clock buffers ahead of the gate clock it about 160 ps
+# later, which leaves the registers about 65 ps later than before and nearer the mean arrival. The hold repair that
+# follows covers their inputs from ref_data.
+set gate u_burst_in.u_port_gate.u_icg
+set gate_inst [[ord::get_db_block] findInst $gate]
+if {$gate_inst eq "NULL"} {
+  error "eco_gate: no instance $gate"
+}
+$gate_inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+
+for {set index 0} {$index < 7} {incr index} {
+  set clock_net [get_full_name [get_nets -of_objects [get_pins $gate/CLK]]]
+  insert_buffer -net $clock_net -load_pins [get_pins $gate/CLK] -buffer_cell BUFx12_ASAP7_75t_L \
+    -buffer_name port_gate_delay_$index -net_name port_gate_delay_net_$index
+}
+puts "eco_gate: $gate resized to ICGx4_ASAP7_75t_R behind 7 clock buffers"
