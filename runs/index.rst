@@ -152,6 +152,17 @@ does not give them.
      - 0 (router)
      - 4,516 without lanes
      - first_pass.rst
+   * - ``ci-trial-5``
+     - both
+     - ``10e6c92``
+     - CI on a clean clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - index.rst
    * - ``ci-trial-3``
      - both
      - ``317eb50``
@@ -229,6 +240,12 @@ does not give them.
      -
      -
      - lane_place.rst
+
+``ci-trial-5`` ran .ci/run on a clean clone of ``10e6c92`` with an empty HOME
+and only /usr/local/bin, /usr/bin and /bin on the path, beside the lane's
+placement, clock tree and global routing: 11 steps passed and none failed in 18 minutes. It is the first
+trial on the RTL changes after freeze (``ed59ad8``, ``5bca936``). Its mutant
+figures and survivors are in mutants.rst.
 
 ``ci-trial-4`` ran .ci/run on a clean clone of ``7afde4e`` with an empty HOME
 and only /usr/local/bin, /usr/bin and /bin on the path, beside the lane's
