@@ -53,8 +53,10 @@ Runs
      - R7
    * - ``ring_reset``
      - ``ring_rst_n`` alone in mid-traffic, frames starting in each of the first
-       three ``ring_clk`` cycles after its release, ``lane_count`` of every lane
-     - R8
+       three ``ring_clk`` cycles after its release, ``lane_count`` of every lane,
+       then both resets together with lane 6 masked, and traffic and a read of
+       ``lane_mask`` after them
+     - R8, ``lane_mask`` set to 0xFF at power-up only
    * - ``mask``
      - lane enable changes in mid-traffic, descriptors parked in four lanes,
        ``lane_status`` and ``lane_count`` of every lane

@@ -32,6 +32,9 @@ TOP = 0
 LANE_HOPS = tuple(range(1, model.LANES + 1))
 FRAME_SPACING = 16
 STEADY_MARGIN = 80
+POWER_UP_RING_CYCLES = 4
+POWER_UP_MARGIN = 30
+POWER_UP_BLOCKS = 16
 
 # points that the specification leaves open; a run whose outcome changes under any of them is rejected
 OPEN_READINGS = (
@@ -188,6 +191,16 @@ class Case:
 
     def ring_reset(self, ring_cycle, length):
         self.ring_resets.append((ring_cycle, length))
+
+    # both resets together, once the unit and the ring are idle
+    def power_up(self):
+        result = self.probe()
+        ring_cycle = max([start + FRAME_LATENCY + 8 + FRAME_SPACING for start, _ in self.frames] + [FIRST_FRAME])
+        while 10 * ring_cycle - POWER_UP_MARGIN <= result.end_cycle + QUIET_MARGIN:
+            ring_cycle += 1
+        self.ring_reset(ring_cycle, POWER_UP_RING_CYCLES)
+        self.core_reset(10 * ring_cycle - POWER_UP_MARGIN, 10 * POWER_UP_RING_CYCLES + 2 * POWER_UP_MARGIN)
+        return ring_cycle + POWER_UP_RING_CYCLES
 
     def read(self, ring_cycle, hop, address):
         self.frames.append((ring_cycle, (0x80 | hop, address, 0, 0, 0, 0, 0, 0)))
@@ -645,6 +658,13 @@ def ring_reset():
     case.read(262, 12, 0x00)
     case.read(278, TOP, 0x01)
     case.sweep(0x01)
+
+    # power-up with lane 6 masked: lane_mask reads 0xFF after it, and lane 6 takes traffic again
+    ring_cycle = case.power_up()
+    for index in range(POWER_UP_BLOCKS):
+        first = index == 0
+        case.add((0, 0, 1)[index % 3], desc_gap=0 if first else 1, burst_gap=0 if first else 1)
+    case.read(ring_cycle + 20, TOP, 0x00)
     return case
 
 
