@@ -47,6 +47,11 @@ modules and 20 more in control logic, and runs the bench on each.
      - RTL of ``10e6c92``
      - 28 of 30
      - 19 of 20
+   * - ``mutants-5``
+     - ``bipred``
+     - RTL of ``10e6c92``, cases of ``e1ccf64`` (power-up at the end of ``ring_reset``)
+     - 28 of 30
+     - 19 of 20
 
 The first run was low because the design file named two of the twelve runs. With
 all twelve, the survivors were in logic that the cases exercised on some lanes
@@ -95,7 +100,7 @@ later changes. Both levels pass their bars, and seven mutants survive:
    * - ``bipred``
      - 18 (all)
      - rtl/bipred.sv:128, ``crossing_reset`` stuck at 0 in ``core_reset && crossing_reset``
-     - open
+     - caught by ``ring_reset`` since ``e1ccf64`` (``mutants-5``)
    * - ``bipred``
      - 20 (all)
      - rtl/window_ram.sv:19, a window's write enable stuck at 1
@@ -107,7 +112,15 @@ later changes. Both levels pass their bars, and seven mutants survive:
    * - ``bipred``
      - 93 (control)
      - rtl/lane_seq.sv:111, ``advance`` stuck at 1 in ``advance & align_valid``
-     - open
+     - not seen at the ports under any input (below)
+
+Mutant 18 keeps ``lane_mask`` through a power-up. It survived because the
+mutant runs start with every register at one, so the mask was already 0xFF,
+and no run changed the mask before a power-up. The interface sets
+``lane_mask`` to 0xFF only when both resets are asserted together (Interface of
+the bi-prediction unit, Resets). The ``ring_reset`` run now ends with lane 6
+masked, both resets together, sixteen sub-blocks and a read of ``lane_mask``,
+and the mutant then misses a row of lane 6.
 
 The lane's survivors were traced in a scratch copy of the bench that printed
 every port of all eight lanes in every cycle of all twelve runs, with and
@@ -138,3 +151,19 @@ before it is read. In the traces every lane port was equal in every cycle with
 and without the mutant. The bench already has the twelve runs that signoff
 allows, and no legal input shows either mutant, so both stay listed here as
 weaknesses of the bench.
+
+Mutant 93 lets the blend's sum register load in held cycles. ``hold`` is the
+registered ``count_next == 3`` of the lane's output queue, so a hold begins only
+in the cycle after a push. The start rule puts each new vertical start no
+earlier than the cycle of the previous pass's sample 127, so ``align_valid``
+and ``blend_valid`` are never 1 in the same advancing cycle, and ``blend_valid``
+is 0 in every held cycle. The sum register then holds a sample that has already
+been pushed, and nothing reads it, while ``align_load`` needs ``advance``, so the
+first advancing cycle after the hold loads the same sum in both designs. The
+only place the early load shows is a core reset during such a hold, when the
+lane's ``smp_data`` differs for one reset cycle with ``smp_valid`` at 0, and
+the top's collector replaces that value before its next row. With the mutant
+in all eight lanes, a trace of all twelve runs from an all-ones start had the
+top's ports equal in every cycle, with 23,917 held cycles in which
+``align_valid`` was 1, and in ``outhold`` lane 0's sum register differed in
+2,373 cycles.
