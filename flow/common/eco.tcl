@@ -114,7 +114,7 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
 # router runs again.
 for {set round 1} {1} {incr round} {
   set route_log ""
-  if {![catch {tee -variable route_log detailed_route {*}$route_args} message]} {
+  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
     break
   }
   if {$round >= 8 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> inst_name]} {
