@@ -120,8 +120,10 @@ for {set round 1} {1} {incr round} {
   if {$round >= 8 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> inst_name]} {
     error $message
   }
-  set inst_name [string map {\\ {}} $inst_name]
   set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     error "eco: no instance $inst_name after DRT-1231"
   }
