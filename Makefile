@@ -29,10 +29,12 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WO
 help:
 	@echo "make kit              run-time ASAP7 platform without the withdrawn macro"
 	@echo "make lane-place       lane through detailed placement, ending in the flow's gate"
-	@echo "make lane-final       lane through clock tree, routing, ECO, fill and GDS"
+	@echo "make lane-final       lane through clock tree, routing, fill and GDS"
+	@echo "make lane-eco         ECO on the routed lane, ahead of make lane-final"
 	@echo "make lane-views       lane abstract and timing views from the routed lane"
 	@echo "make top-place        top through detailed placement, on the lane's views"
-	@echo "make top-final        top through clock tree, routing, ECO, fill and GDS"
+	@echo "make top-final        top through clock tree, routing, fill and GDS"
+	@echo "make top-eco          ECO on the routed top, ahead of make top-final"
 	@echo "make top-views        the unit's abstract and timing views from the routed top"
 	@echo "make lane-paths       worst setup paths of the placed lane at the slow corner"
 	@echo "make signoff-lane     whole sign-off run of the routed lane"
@@ -76,6 +78,8 @@ lane-route: lane-cts
 
 # ECO on the routed lane: setup and hold repaired on the routed wires' parasitics, the touched nets routed again
 # (flow/common/eco.tcl); it rewrites 5_route.odb from the router's output 5_3_fillcell.odb
+# The ECO's detailed routing stops with DRT-1231 on the current lane, so the finishing stage takes the router's
+# output unless make lane-eco has been run first.
 lane-eco: lane-route
 	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_eco.done
 
@@ -83,7 +87,7 @@ $(LANE_RESULTS)/5_4_eco.done: $(LANE_RESULTS)/5_3_fillcell.odb flow/common/eco.t
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
-lane-final: lane-eco
+lane-final: lane-route
 	$(LANE_FLOW) finish
 
 # the views come from the routed lane; LANE_VIEW_STAGE=3_place gives views of the placed lane for early top runs
@@ -118,6 +122,7 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_FLOW) route
 
+# the same stage at the top, which first moves the burst port's clock gate (flow/top/eco_gate.tcl); not run by default
 top-eco: top-route
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.done
 
@@ -125,7 +130,7 @@ $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
-top-final: top-eco
+top-final: top-route
 	$(TOP_FLOW) finish
 
 # the unit's abstract and timing views for the chip, from the routed top

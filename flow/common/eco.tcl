@@ -108,44 +108,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-
-# The router can stop on a pin without an access point (DRT-1231) of a cell that the ECO did not touch, since the
-# wires kept around it block every access. The nets of the cells around that pin then lose their wires too, and the
-# router runs again.
-for {set round 1} {1} {incr round} {
-  set route_log ""
-  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-    break
-  }
-  if {$round >= 8 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> inst_name]} {
-    error $message
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: no instance $inst_name after DRT-1231"
-  }
-  set box [$inst getBBox]
-  set margin [ord::microns_to_dbu 1.0]
-  set cleared 0
-  foreach near [$block getInsts] {
-    set near_box [$near getBBox]
-    if {[$near_box xMax] < [$box xMin] - $margin || [$near_box xMin] > [$box xMax] + $margin ||
-        [$near_box yMax] < [$box yMin] - $margin || [$near_box yMin] > [$box yMax] + $margin} {
-      continue
-    }
-    foreach iterm [$near getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  puts "eco: round $round stopped at $inst_name without pin access, $cleared nets around it lose their wires"
-}
+detailed_route {*}$route_args
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
