@@ -152,6 +152,39 @@ does not give them.
      - 0 (router)
      - 4,516 without lanes
      - first_pass.rst
+   * - ``lane-route-5``
+     - lane
+     - ``10e6c92`` (sign-off at ``61926bc``)
+     - GDS, whole sign-off
+     - -7.3 (sign-off, SS)
+     - -7.3
+     - -1.6 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 8,622 (52.0%)
+     - third_pass.rst
+   * - ``top-route-3``
+     - top
+     - ``10e6c92`` (sign-off at ``61926bc``)
+     - GDS, whole sign-off
+     - -83.6 (sign-off, SS)
+     - -83.6
+     - -56.2 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 4,376 without lanes
+     - third_pass.rst
+   * - ``ci-trial-6``
+     - both
+     - ``fe3747b``
+     - CI on a clean clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - index.rst
    * - ``ci-trial-5``
      - both
      - ``10e6c92``
@@ -240,6 +273,9 @@ does not give them.
      -
      -
      - lane_place.rst
+
+``ci-trial-6`` ran .ci/run on a clean clone of ``fe3747b`` in the same way,
+with the power-up case of ``e1ccf64``: 11 steps passed and none failed.
 
 ``ci-trial-5`` ran .ci/run on a clean clone of ``10e6c92`` with an empty HOME
 and only /usr/local/bin, /usr/bin and /bin on the path, beside the lane's

@@ -2,12 +2,14 @@ Third pass: both levels from an empty build folder, with a sign-off run of each
 ===============================================================================
 
 This pass took the frozen RTL (with ``ed59ad8`` and ``5bca936``) through both
-flows from an empty build folder at ``f9f3c20``. The lane ran on 10 threads. To
+flows from an empty build folder. The stages ran with the flow of ``10e6c92``
+(the top's tree stage again at ``f9f3c20``, whose flow files equal it), and both
+sign-off runs at ``61926bc``. The lane ran on 10 threads. To
 start the top before the lane was routed, the lane's views were first written
 from its clock-tree stage (build/flow/lane/views_cts) and the top was placed,
 clocked and routed on them on 5 threads. The lane's final views, written from
 its routed database one corner a session, then took their place for the top's
-ECO stage and its sign-off.
+final report and its sign-off.
 
 An earlier attempt at this pass, ``lane-route-4`` and ``top-route-2`` at
 ``43f13f8`` and ``667fbdd``, reached detailed routing of both levels, but the
@@ -34,6 +36,34 @@ overflow, setup +0.002 ps at SS and 128 hold buffers:
    grt:  Total          2470960        628268           25.43%             0 /  0 /  0
    grt:  final |  1 | 187 | 20 | 0 | 13 | +0.0% | 0.002 | ... u_vertical0.result\[14\]$_DFF_P_/D
          Design area 11512 um^2 52% utilization.
+
+Detailed routing took 1 hour 36 minutes on 10 threads (22.4 GB at its peak)
+and ended with no violation, the first lane routed clean: the two M4 spacing
+violations that ``lane-route-2`` and ``lane-route-3`` left where each window's
+macros abutted are gone with the window gap.
+
+.. code-block:: text
+
+   violations by iteration: 19544 2639 1665 66 25 25 0
+   Total wire length = 359251 um.
+
+On the routed wires' parasitics the ECO stage read setup -7.3 ps at one endpoint
+and hold -1.6 ps at three, swapped one cell's Vt and added 81 hold buffers at
+the flow's 10 ps margin, which left 1,040 nets to route again. Its detailed
+routing stopped on a cell that the ECO had not touched:
+
+.. code-block:: text
+
+   eco: routed: setup -7.3 ps (1 endpoints miss), hold -1.6 ps (3 endpoints miss)
+   eco: 1040 nets to route again, 112 new instances
+   [ERROR DRT-1231] Pin u_transpose0.g_row\[11\].g_column\[2\].value\[15\]$_DFF_P_/SE does not have access point
+
+Routing again in the same session after clearing the wires around that pin
+restarted with 671,958 violations, and a run on a copy of the routed database
+that cleared the wires of every net within 1 um of the 663 changed cells (4,487
+nets) stopped at the same pin. The stage was withdrawn from the default chain
+(``c652b44``), and both levels were finished from the router's output. The
+ECO stage stays open in the pending list.
 
 Top, ``top-route-3``
 --------------------
@@ -68,3 +98,92 @@ withdrawn (``f9f3c20``) and the top was routed without it, so the miss stands.
 The tree-stage views add to it: the lane's clock insertion read from them is
 higher than from the routed lane, so the top's registers are clocked later
 against the gate.
+
+Detailed routing of the top took 1 hour 8 minutes on 5 threads (12.6 GB) and
+ended with no violation (9556 1188 917 18 4 4 0 by iteration, 333,240 um of
+wire). The lane's abstract from its routed database is identical to the one
+from its tree stage that the top was built on.
+
+Whole sign-off runs
+-------------------
+
+``signoff run signoff/bipred_lane.toml --record -j 4`` on ``lane-route-5``
+(lane sign-off run 2, 23 minutes) and ``signoff run signoff/bipred.toml --record
+-j 5`` on ``top-route-3`` with the lane's final views and its GDS merged (top
+sign-off run 3, 68 minutes, most of it in drc). Both wrote their figures to
+runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF FAIL bipred_lane (not signed off): 23 passed; failed: routing, ir; open: slack, clocks
+   SIGNOFF FAIL bipred (not signed off): 22 passed; failed: drc; open: equiv, rtl, slack, clocks, electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - lane (run 2)
+     - top (run 3)
+   * - slack
+     - setup -7.3 ps at SS (1 endpoint), hold -1.6 ps at FF (3 endpoints)
+     - setup -83.6 ps at the burst port gate's enable, hold -56.2 ps at FF
+       (301 endpoints, lane outputs into the collectors)
+   * - clocks
+     - 2 of 279 port registers over 50 ps from the mean arrival (57.0 ps)
+     - 258 of 494 port registers over (``u_burst_in.port_data``, 77.1 ps)
+   * - electrical
+     - passed
+     - 5 pins over 0.32 ns of slew at SS (south-edge ports, 0.469 ns)
+   * - ir
+     - 0.536% on VDD, 0.556% on VSS (at most 0.5%)
+     - passed (1.272% in all)
+   * - routing, drc
+     - routing passed bar the stale pending row; drc passed
+     - passed bar the stale pending row; the deck ran on 461 of the die's 2,304
+       windows
+   * - equiv, rtl
+     - passed
+     - open under the 'tool:' rows of the rewired lane scan inputs, and 22
+       registers of ``u_desc_in.decode_height`` undecided
+   * - bench, gatesim, coverage, mutants, lvs, structure, crossings
+     - passed (16 of 16, 24 of 24)
+     - passed (16 of 16, 24 of 24)
+
+The routing and drc failures ask only for the stale pending rows to go: the
+window gap cleared the lane's two M4 spacing violations, and the top's drc ran.
+The top's hold misses come from building its tree on the tree-stage views, and
+its setup and port skew misses from the burst port's clock gate, which
+flow/top/eco_gate.tcl moves in the ECO stage that could not run.
+
+Project checks
+--------------
+
+On the routed databases and netlists of ``lane-route-5`` and ``top-route-3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+   * - scan shift, lane
+     - ``PASS``, lengths 1725 (seven chains) and 45, 12,120 scan flip-flops
+   * - scan shift, top with the routed lanes
+     - ``PASS``, lengths 14730 to 14731 and 413, 103,527 scan flip-flops
+   * - four-state, lane netlist
+     - ``PASS``, every control output known from cycle 3
+   * - four-state, top netlist with the lanes'
+     - ``PASS``, ``scan_out`` included, known from cycle 3
+   * - SLVT share
+     - lane 9.58% of 47,791 cells, top 6.42% of 27,945 cells, both ``PASS``
+   * - floorplan, routed
+     - lane ``PASS`` (36 checks, utilisation 52.0%), top ``PASS`` (66 checks)
+   * - IR drop sum
+     - ``PASS``, 0.556% + 1.272% = 1.828% (at most 3%)
+   * - flat timing
+     - not finished when this record was written
+
+.. image:: bipred_lane_route.png
+   :width: 160
+
+The routed lane of ``lane-route-5`` (scripts/layout_picture.py on its
+``6_final.odb``). The top's picture in the README is of ``top-route-3``.

@@ -1,0 +1,35 @@
+name,figure,value
+bipred,bench_cycles,5743
+bipred,bench_first_row_ns,151
+bipred,bench_last_row_ns,5735
+bipred,bench_samples_per_kcycle,3438
+bipred,cell_area_um2,4375.69
+bipred,core_area_um2,223176
+bipred,die_area_um2,225221
+bipred,excepted_endpoints,304
+bipred,exceptions,20
+bipred,hold_slack_ns,-0.056227
+bipred,max_delays_ns,11
+bipred,period_ns,1
+bipred,power_mw,14.049
+bipred,setup_slack_ns,-0.083604
+bipred,synth_cells,20364
+bipred,timed_endpoints,31048
+bipred,wire_length_um,333240
+bipred_lane,bench_cycles,5743
+bipred_lane,bench_first_row_ns,151
+bipred_lane,bench_last_row_ns,5735
+bipred_lane,bench_samples_per_kcycle,3438
+bipred_lane,cell_area_um2,8621.96
+bipred_lane,core_area_um2,22142
+bipred_lane,die_area_um2,22828.1
+bipred_lane,excepted_endpoints,104
+bipred_lane,exceptions,16
+bipred_lane,hold_slack_ns,-0.001629
+bipred_lane,max_delays_ns,11
+bipred_lane,period_ns,1
+bipred_lane,power_mw,42.1575
+bipred_lane,setup_slack_ns,-0.007346
+bipred_lane,synth_cells,42115
+bipred_lane,timed_endpoints,49988
+bipred_lane,wire_length_um,359252
