@@ -180,7 +180,9 @@ On the routed databases and netlists of ``lane-route-5`` and ``top-route-3``:
    * - IR drop sum
      - ``PASS``, 0.556% + 1.272% = 1.828% (at most 3%)
    * - flat timing
-     - not finished when this record was written
+     - ``FAIL``, 3 of 4 sessions: func setup at SS -20.5 ps (``ring_rst_n`` to
+       ``u_lane0/u_crossing_reset.hold2_n``), hold at FF -31.4 ps in both modes
+       (inside ``u_burst_in``); shift setup passes
 
 .. image:: bipred_lane_route.png
    :width: 160
