@@ -122,7 +122,7 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_FLOW) route
 
-# the same stage at the top, which first moves the burst port's clock gate (flow/top/eco_gate.tcl); not run by default
+# the same stage at the top; not run by default
 top-eco: top-route
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.done
 

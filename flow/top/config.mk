@@ -64,10 +64,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 	-macro_clustering_max_diameter 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
+# the burst port's clock gate moved later in the built tree, ahead of the repair
+export POST_TREE_EDIT_TCL = $(PROJECT)/flow/top/port_gate.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # final report with resistance on the supply layers M8 and M9
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/common/set_rc.tcl
-
-# ECO on the routed top: the burst port's clock gate moved later in the tree before the repair
-export ECO_EDIT_TCL = $(PROJECT)/flow/top/eco_gate.tcl
