@@ -13,6 +13,8 @@ if {$gate_inst eq "NULL"} {
 }
 $gate_inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 
+# the tree stage's edits above left the estimated parasitics stale, which insert_buffer refuses (EST-0104)
+estimate_parasitics -placement
 for {set index 0} {$index < 7} {incr index} {
   set clock_net [get_full_name [get_nets -of_objects [get_pins $gate/CLK]]]
   insert_buffer -net $clock_net -load_pins [get_pins $gate/CLK] -buffer_cell BUFx12_ASAP7_75t_L \
