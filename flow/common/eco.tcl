@@ -1,6 +1,7 @@
 # ECO on the routed database: timing repaired on the routed wires' parasitics, then only the touched nets routed again
 # Reads the router's output (5_3_fillcell.odb) and writes 5_route.odb for the finishing stage, so that a second run
 # starts again from the router's output. With no setup or hold miss it writes the router's output unchanged.
+# Cells that the repair keeps are locked during legalisation; ECO_ROUTE_ALL = 1 routes every net again on its guide.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -73,7 +74,20 @@ if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
 }
 repair_timing_helper -setup
 repair_timing_helper -hold
+# cells that the repair left as they were stay where they are, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name]
+      && [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # nets whose pins changed, were added, or belong to a new, resized or moved instance lose their wires
@@ -103,6 +117,20 @@ foreach name [dict keys $touched] {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# With ECO_ROUTE_ALL = 1 every net loses its wires and keeps its guide, and the router routes the block afresh: on the
+# lane of lane-route-5, routing only the touched nets stopped with DRT-1231 (a pin without access point) at a flop
+# that the ECO had not touched, also with every net within 1 um of the changed cells cleared.
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) == 1} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: every net routed again ($cleared nets lose their wires)"
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
