@@ -76,10 +76,9 @@ lane-cts: lane-place
 lane-route: lane-cts
 	$(LANE_FLOW) route
 
-# ECO on the routed lane: setup and hold repaired on the routed wires' parasitics, the touched nets routed again
-# (flow/common/eco.tcl); it rewrites 5_route.odb from the router's output 5_3_fillcell.odb
-# The ECO's detailed routing stops with DRT-1231 on the current lane, so the finishing stage takes the router's
-# output unless make lane-eco has been run first.
+# ECO on the routed lane: setup and hold repaired on the routed wires' parasitics, then every net routed again on its
+# guide (ECO_ROUTE_ALL in flow/lane/config.mk; flow/common/eco.tcl); it rewrites 5_route.odb from the router's output
+# 5_3_fillcell.odb, and the finishing stage reads it
 lane-eco: lane-route
 	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_eco.done
 
@@ -87,7 +86,7 @@ $(LANE_RESULTS)/5_4_eco.done: $(LANE_RESULTS)/5_3_fillcell.odb flow/common/eco.t
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
-lane-final: lane-route
+lane-final: lane-eco
 	$(LANE_FLOW) finish
 
 # the views come from the routed lane; LANE_VIEW_STAGE=3_place gives views of the placed lane for early top runs

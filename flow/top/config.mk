@@ -70,3 +70,6 @@ export HOLD_SLACK_MARGIN = 10
 
 # final report with resistance on the supply layers M8 and M9
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/common/set_rc.tcl
+
+# ECO on the routed top (make top-eco, not in the default chain): every net routed again on its guide, as on the lane
+export ECO_ROUTE_ALL = 1
