@@ -22,8 +22,8 @@ LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(LANE
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOORPLAN_DIR=$(TOP_PLAN) \
 	LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_RESULTS)/6_final.gds
 
-.PHONY: help kit lane-plan lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-views \
-	top-plan top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views lane-paths top-paths bumps signoff-lane signoff-top check-floorplan-top check-floorplan-final \
+.PHONY: help kit lane-plan lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-vt-eco lane-final lane-views \
+	top-plan top-synth top-floorplan top-place top-cts top-route top-eco top-vt-eco top-final top-views lane-paths top-paths bumps signoff-lane signoff-top check-floorplan-top check-floorplan-final \
 	check-floorplan early-lane early-top bench lock ci clean-lane clean-top checks signoff
 
 help:
@@ -31,10 +31,12 @@ help:
 	@echo "make lane-place       lane through detailed placement, ending in the flow's gate"
 	@echo "make lane-final       lane through clock tree, routing, fill and GDS"
 	@echo "make lane-eco         ECO on the routed lane, ahead of make lane-final"
+	@echo "make lane-vt-eco      Vt swaps on the routed lane, with no routing, ahead of make lane-final"
 	@echo "make lane-views       lane abstract and timing views from the routed lane"
 	@echo "make top-place        top through detailed placement, on the lane's views"
 	@echo "make top-final        top through clock tree, routing, fill and GDS"
 	@echo "make top-eco          ECO on the routed top, ahead of make top-final"
+	@echo "make top-vt-eco       Vt swaps on the routed top, with no routing, ahead of make top-final"
 	@echo "make top-views        the unit's abstract and timing views from the routed top"
 	@echo "make lane-paths       worst setup paths of the placed lane at the slow corner"
 	@echo "make signoff-lane     whole sign-off run of the routed lane"
@@ -78,7 +80,8 @@ lane-route: lane-cts
 
 # ECO on the routed lane: setup and hold repaired on the routed wires' parasitics, then every net routed again on its
 # guide (ECO_ROUTE_ALL in flow/lane/config.mk; flow/common/eco.tcl); it rewrites 5_route.odb from the router's output
-# 5_3_fillcell.odb, and the finishing stage reads it
+# 5_3_fillcell.odb. Its router reported no violation on lane-route-5, but sign-off's routing, drc and lvs checks then
+# failed on the result, so the finishing stage takes the router's output unless make lane-eco has been run first.
 lane-eco: lane-route
 	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_eco.done
 
@@ -86,7 +89,16 @@ $(LANE_RESULTS)/5_4_eco.done: $(LANE_RESULTS)/5_3_fillcell.odb flow/common/eco.t
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
-lane-final: lane-eco
+# Vt swaps on the routed lane (flow/common/vt_eco.tcl): no cell moves and no wire changes; it rewrites 5_route.odb
+# from the router's output. Not in the default chain: its result has had no sign-off run yet.
+lane-vt-eco: lane-route
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_vt_eco.done
+
+$(LANE_RESULTS)/5_4_vt_eco.done: $(LANE_RESULTS)/5_3_fillcell.odb flow/common/vt_eco.tcl
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
+	touch $@
+
+lane-final: lane-route
 	$(LANE_FLOW) finish
 
 # the views come from the routed lane; LANE_VIEW_STAGE=3_place gives views of the placed lane for early top runs
@@ -127,6 +139,14 @@ top-eco: top-route
 
 $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+# the same Vt swaps at the top, slews over VT_ECO_MAX_SLEW included (flow/top/config.mk); not in the default chain
+top-vt-eco: top-route
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_vt_eco.done
+
+$(TOP_RESULTS)/5_4_vt_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/vt_eco.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
 	touch $@
 
 top-final: top-route

@@ -70,6 +70,6 @@ export CLOCK_SINK_SLEW = 60
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# ECO on the routed lane (make lane-eco, ahead of the finishing stage): every net routed again on its guide, since
+# ECO on the routed lane (make lane-eco, not in the default chain): every net routed again on its guide, since
 # routing the touched nets alone stopped with DRT-1231 at a cell that the ECO had not touched
 export ECO_ROUTE_ALL = 1

@@ -73,3 +73,7 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/common/set_rc.tcl
 
 # ECO on the routed top (make top-eco, not in the default chain): every net routed again on its guide, as on the lane
 export ECO_ROUTE_ALL = 1
+
+# Vt swaps on the routed top (make top-vt-eco): the drivers of pins over 315 ps of slew at SS one flavour faster,
+# against sign-off's limit of 0.32 ns
+export VT_ECO_MAX_SLEW = 315
