@@ -174,6 +174,50 @@ does not give them.
      - 0 (router)
      - 4,376 without lanes
      - third_pass.rst
+   * - ``top-route-4``
+     - top
+     - ``866d3ab``
+     - GDS, whole sign-off
+     - +21.0 (sign-off, SS)
+     - 0
+     - -0.78 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 4,381 without lanes
+     - fourth_pass.rst
+   * - ``lane-eco-1``
+     - lane
+     - ``866d3ab``
+     - routing ECO, whole sign-off (FAIL)
+     - +6.4 (flow)
+     - 0
+     - +7.0 (flow)
+     -
+     - 0 (router); sign-off 13,221 Min_Area on M2 and more
+     -
+     - fourth_pass.rst
+   * - ``vt-eco-1``
+     - both
+     - ``3026334``
+     - Vt swaps, no sign-off
+     - lane +2.60, top +8.16 (flow)
+     -
+     - lane +2.32, top +2.34 (flow)
+     -
+     -
+     -
+     - fourth_pass.rst
+   * - ``ci-trial-7``
+     - both
+     - ``3026334``
+     - CI on a clean clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - fourth_pass.rst
    * - ``ci-trial-6``
      - both
      - ``fe3747b``
