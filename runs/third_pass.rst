@@ -188,4 +188,5 @@ On the routed databases and netlists of ``lane-route-5`` and ``top-route-3``:
    :width: 160
 
 The routed lane of ``lane-route-5`` (scripts/layout_picture.py on its
-``6_final.odb``). The top's picture in the README is of ``top-route-3``.
+``6_final.odb``). The README's picture of the top was of ``top-route-3`` at this pass,
+and shows ``top-route-4`` since the fourth pass (fourth_pass.rst).
