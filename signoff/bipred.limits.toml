@@ -87,3 +87,19 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 2986
+
+# outline fixed at RTL freeze: two rows of four lanes about the spine
+[[goal]]
+figure = "die_area_um2"
+min = 225220
+max = 225223
+
+[[goal]]
+figure = "die_width_um"
+min = 472.60
+max = 472.62
+
+[[goal]]
+figure = "die_height_um"
+min = 476.54
+max = 476.56

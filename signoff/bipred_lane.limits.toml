@@ -39,3 +39,19 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze, from 52% utilisation of the routed lane
+[[goal]]
+figure = "die_area_um2"
+min = 22827
+max = 22829
+
+[[goal]]
+figure = "die_width_um"
+min = 107.56
+max = 107.58
+
+[[goal]]
+figure = "die_height_um"
+min = 212.21
+max = 212.23
