@@ -201,6 +201,9 @@ module lane_ctrl
     logic [1:0]             head_slot;
     logic [4:0]             head_index;
     logic [7:0]             head_select;
+    logic [7:0]             head_select_n;
+    logic [1:0]             next_read_pointer;
+    logic                   next_half;
     logic [119:0]           head_word;
     logic [1:0][4:0]        head_last_burst;
     logic                   port_clk;
@@ -237,15 +240,16 @@ module lane_ctrl
       assign buffer_word[2 * index + 1] = words[1];
     end
 
-    // head word, by a one-hot select of entry and half
+    // head word, by a registered one-hot select of entry and half
+    // The select is decoded a cycle early from the pointer's next value and held in two copies, one of them inverted
+    // so that synthesis keeps both: each drives half of the word's bits. Decoded after the pointer, one select net
+    // drove all 120 bits and set the lane's worst setup path (read_pointer to port_data, lane sign-off run 4).
     always_comb begin
       logic [119:0] selected;
-      for (int index = 0; index < 8; index++) begin
-        head_select[index] = (read_pointer == 2'(index / 2)) & (half == 1'(index % 2));
-      end
       selected = 120'd0;
       for (int index = 0; index < 8; index++) begin
-        selected = selected | ({120{head_select[index]}} & buffer_word[index]);
+        selected[59:0] = selected[59:0] | ({60{head_select[index]}} & buffer_word[index][59:0]);
+        selected[119:60] = selected[119:60] | ({60{!head_select_n[index]}} & buffer_word[index][119:60]);
       end
       head_word = selected;
     end
@@ -259,6 +263,23 @@ module lane_ctrl
       pop = write_go & half;
       footprint_done[reference] = pop & (head_index == head_last_burst[reference]);
       done_slot[reference] = head_slot;
+    end
+
+    always_comb begin
+      next_read_pointer = read_pointer + {1'b0, pop};
+      next_half = half ^ write_go;
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        head_select <= 8'd1;
+        head_select_n <= 8'hfe;
+      end else begin
+        for (int index = 0; index < 8; index++) begin
+          head_select[index] <= (next_read_pointer == 2'(index / 2)) & (next_half == 1'(index % 2));
+          head_select_n[index] <= !((next_read_pointer == 2'(index / 2)) & (next_half == 1'(index % 2)));
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
