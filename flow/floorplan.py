@@ -33,6 +33,10 @@ BAND_COUNT = 6
 RESERVED_SHARE = 1 / 3
 
 M5_STRAP = {"width": 0.12, "spacing": 0.072, "pitch": 5.4}
+# The lane's M5 straps stand at half the top's pitch. At 5.4 um the routed lane dropped 0.536% on VDD and 0.556% on
+# VSS (at most 0.5%), worst beside the window halos, where the M1 and M2 rails end and the next strap pair could lie
+# up to 5.4 um away, and along the pin edge's row of input and hold buffers.
+LANE_M5_STRAP = {"width": 0.12, "spacing": 0.072, "pitch": 2.7}
 MACRO_PIN_SPAN = (0.048, 16.672)
 M6_STRAP = {"width": 0.288, "spacing": 0.096, "pitch": 5.4}
 PIN_SLOT_TRACKS = 4
@@ -61,13 +65,13 @@ def tcl_list(values):
     return "{" + " ".join(f"{value:g}" if isinstance(value, float) else str(value) for value in values) + "}"
 
 
-def strap_columns(core_left, core_right, offset):
-    pair = M5_STRAP["width"] * 2 + M5_STRAP["spacing"]
+def strap_columns(core_left, core_right, offset, strap=LANE_M5_STRAP):
+    pair = strap["width"] * 2 + strap["spacing"]
     columns = []
     x = core_left + offset
     while x + pair <= core_right:
         columns.append((round(x, 4), round(x + pair, 4)))
-        x += M5_STRAP["pitch"]
+        x += strap["pitch"]
     return columns
 
 
@@ -131,7 +135,7 @@ def lane_plan():
     for macro in macros:
         low, high = MACRO_PIN_SPAN if macro["orient"] == "R0" else (MACRO_WIDTH - MACRO_PIN_SPAN[1], MACRO_WIDTH - MACRO_PIN_SPAN[0])
         pin_ends += [macro["x"] + low, macro["x"] + high]
-    m5_offset = next(offset for offset in (round(0.3 + step * M5_PITCH, 4) for step in range(int(M5_STRAP["pitch"] / M5_PITCH)))
+    m5_offset = next(offset for offset in (round(0.3 + step * M5_PITCH, 4) for step in range(int(LANE_M5_STRAP["pitch"] / M5_PITCH)))
                      if all(high < end - 0.1 or low > end + 0.1 for low, high in strap_columns(core[0], core[2], offset) for end in pin_ends))
 
     # pins on the short edge that faces the spine
@@ -150,7 +154,7 @@ def lane_plan():
     return {"level": "lane", "die": die, "core": core, "macros": macros, "halo": HALO, "window_gap": WINDOW_GAP, "edge": "bottom",
             "pin_layer": "M5", "pin_slots": slots, "pin_groups": groups, "group_gap": 4,
             "m6_tracks": tracks, "bands": bands, "band_period": period, "m6_offsets": m6_offsets,
-            "m5_strap": M5_STRAP | {"offset": m5_offset}, "m6_strap": M6_STRAP, "routing": ["M1", "M6"], "supply_pins": "M6"}
+            "m5_strap": LANE_M5_STRAP | {"offset": m5_offset}, "m6_strap": M6_STRAP, "routing": ["M1", "M6"], "supply_pins": "M6"}
 
 
 def lane_footprint(plan):
@@ -273,7 +277,7 @@ def lane_pdn(plan):
         f"define_pdn_grid -name lane -voltage_domains CORE -pins {plan['supply_pins']}",
         "add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins",
         "add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins",
-        f"add_pdn_stripe -grid lane -layer M5 -width {M5_STRAP['width']:g} -spacing {M5_STRAP['spacing']:g} -pitch {M5_STRAP['pitch']:g} -offset {plan['m5_strap']['offset']:g}",
+        f"add_pdn_stripe -grid lane -layer M5 -width {plan['m5_strap']['width']:g} -spacing {plan['m5_strap']['spacing']:g} -pitch {plan['m5_strap']['pitch']:g} -offset {plan['m5_strap']['offset']:g}",
         "",
         "# M6 straps only between the reserved bands, one stripe set a strap pair",
     ]

@@ -157,9 +157,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 global_connect
 puts "post_cts: $port_buffers output ports given a buffer of their own"
 
-# a level's own edit of the built tree, ahead of the repair (the top moves its burst port's clock gate)
-if {[info exists ::env(POST_TREE_EDIT_TCL)] && $::env(POST_TREE_EDIT_TCL) ne ""} {
-  source $::env(POST_TREE_EDIT_TCL)
+# a level's own edits of the built tree, ahead of the repair (the top moves its burst port's clock gate and buffers
+# the lanes' clock pins)
+if {[info exists ::env(POST_TREE_EDIT_TCL)]} {
+  foreach script $::env(POST_TREE_EDIT_TCL) {
+    source $script
+  }
 }
 
 # port budgets count from the built tree, so the constraints are read again before repair

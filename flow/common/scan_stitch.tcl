@@ -1,6 +1,8 @@
 # scan chains stitched by placement, one clock domain a chain
 # SCAN_CHAINS lists each chain as index:clock port. Chain k starts at the net of port scan_in[k] and ends at port
-# scan_out[k], or at pin scan_in[k] of SCAN_TAIL_INST where the chain goes on through a hardened block.
+# scan_out[k]. Where the chains run through hardened blocks first, SCAN_HEAD_INST names the last of them: chain k then
+# starts at the net of that block's pin scan_out[k], and its last flop takes over that net's loads (the gate ahead of
+# port scan_out[k]), so that no input of a hardened block is rewired.
 set block [ord::get_db_block]
 
 proc scan_fail {message} {
@@ -41,8 +43,35 @@ proc scan_clock_port {iterm} {
   return ""
 }
 
-# the net that a port's buffer passes on, or the port's own net
+# the net that a port's buffer passes on, or the port's own net, or the net of the last hardened block's scan output
+# With SCAN_HEAD_INST, the net's loads are kept in ::scan_tail_loads for the chain's last flop.
 proc scan_head_net {block name} {
+  if {[info exists ::env(SCAN_HEAD_INST)] && $::env(SCAN_HEAD_INST) ne ""} {
+    set inst [$block findInst $::env(SCAN_HEAD_INST)]
+    if {$inst eq "NULL"} {
+      scan_fail "no instance $::env(SCAN_HEAD_INST)"
+    }
+    set pin_name [string map {scan_in scan_out} $name]
+    set pin [$inst findITerm $pin_name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      scan_fail "$::env(SCAN_HEAD_INST) has no connected pin $pin_name"
+    }
+    set net [$pin getNet]
+    if {[llength [$net getBTerms]]} {
+      scan_fail "[$net getName] drives a port directly, with no gate ahead of it"
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {![llength $loads]} {
+      scan_fail "[$net getName] from $::env(SCAN_HEAD_INST)/$pin_name has no load"
+    }
+    set ::scan_tail_loads $loads
+    return $net
+  }
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     scan_fail "no port $name"
@@ -62,19 +91,13 @@ proc scan_head_net {block name} {
   return $net
 }
 
-# the input that a chain's last flop drives: a port buffer's input, the port itself, or a block's scan pin
+# the input that a chain's last flop drives: a port buffer's input, the port itself, or the gate ahead of the port
 proc scan_tail_connect {block name net} {
-  if {[info exists ::env(SCAN_TAIL_INST)] && $::env(SCAN_TAIL_INST) ne ""} {
-    set inst [$block findInst $::env(SCAN_TAIL_INST)]
-    if {$inst eq "NULL"} {
-      scan_fail "no instance $::env(SCAN_TAIL_INST)"
+  if {[info exists ::env(SCAN_HEAD_INST)] && $::env(SCAN_HEAD_INST) ne ""} {
+    foreach load $::scan_tail_loads {
+      $load disconnect
+      $load connect $net
     }
-    set pin [$inst findITerm $name]
-    if {$pin eq "NULL"} {
-      scan_fail "$::env(SCAN_TAIL_INST) has no pin $name"
-    }
-    $pin disconnect
-    $pin connect $net
     return
   }
   set port_name [string map {scan_in scan_out} $name]
@@ -128,6 +151,21 @@ proc scan_remove_ties {net} {
     }
     odb::dbNet_destroy $net
   }
+}
+
+# where the chain's output leaves: the scan_out port, or the gate that took the last hardened block's scan output
+proc scan_tail_point {block name} {
+  if {[info exists ::env(SCAN_HEAD_INST)] && $::env(SCAN_HEAD_INST) ne ""} {
+    set inst [[lindex $::scan_tail_loads 0] getInst]
+    lassign [$inst getLocation] x y
+    return [list $x $y]
+  }
+  set bterm [$block findBTerm [string map {scan_in scan_out} $name]]
+  if {$bterm eq "NULL"} {
+    scan_fail "no port [string map {scan_in scan_out} $name]"
+  }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # a flop that must not end a chain: the first stage of a synchroniser
@@ -220,6 +258,31 @@ dict for {clock indices} $chains_of {
     }
     set ordered [concat [lreplace $ordered $end $end] [list [lindex $ordered $end]]]
 
+    # the flop nearest the chain's scan output ends the chain, so that the port register sits at the pin edge
+    # The lane's sign-off run 4 found a transpose-buffer flop that ended a chain in the middle of the lane 57 ps from
+    # the mean clock arrival of the port registers (at most 50).
+    set index [lindex $indices $chain]
+    set net [scan_head_net $block "scan_in\[$index\]"]
+    set tail_point [scan_tail_point $block "scan_in\[$index\]"]
+    if {[llength $tail_point]} {
+      lassign $tail_point tail_x tail_y
+      set best -1
+      set best_distance 0
+      for {set position 0} {$position < [llength $ordered]} {incr position} {
+        set inst [lindex $ordered $position]
+        if {[scan_first_stage $inst]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $tail_x) + abs($y - $tail_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $position
+          set best_distance $distance
+        }
+      }
+      set ordered [concat [lreplace $ordered $best $best] [list [lindex $ordered $best]]]
+    }
+
     set crossings 0
     foreach one [lrange $ordered 0 end-1] two [lrange $ordered 1 end] {
       if {[[[$one findITerm CLK] getNet] getName] ne [[[$two findITerm CLK] getNet] getName]} {
@@ -227,8 +290,6 @@ dict for {clock indices} $chains_of {
       }
     }
 
-    set index [lindex $indices $chain]
-    set net [scan_head_net $block "scan_in\[$index\]"]
     foreach inst $ordered {
       set scan_input [$inst findITerm SI]
       $scan_input disconnect

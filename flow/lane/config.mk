@@ -69,6 +69,9 @@ export CLOCK_SINK_WIRE = 40
 export CLOCK_SINK_SLEW = 60
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# setup repaired to 10 ps, since many paths of lane-route-5 ended within 15 ps of the clock and flat timing reads a
+# lane's paths a few picoseconds worse than its own run
+export SETUP_SLACK_MARGIN = 10
 
 # ECO on the routed lane (make lane-eco, not in the default chain): every net routed again on its guide, since
 # routing the touched nets alone stopped with DRT-1231 at a cell that the ECO had not touched

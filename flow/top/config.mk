@@ -43,12 +43,16 @@ export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
 export SCAN_STITCH_TCL ?= $(PROJECT)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
 export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk 4:clk 5:clk 6:clk 7:ring_clk
-export SCAN_TAIL_INST = u_lane0
-
+# the top's own flops end each chain, after the lanes and ahead of the gate at port scan_out[k]
+export SCAN_HEAD_INST = u_lane7
 
 # placement, ending in the gate on constraints, macros and supplies
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/gate.tcl
+
+# slew repaired with 20% margin, as at the lane: routed without it (top-route-4), four pins came out over the 0.32 ns
+# limit at SS, up to 0.344 ns
+export SLEW_MARGIN = 20
 
 # routing up to M7, with M8 and M9 for supply only, and clock wires on M5 to M7
 export MIN_ROUTING_LAYER = M2
@@ -64,8 +68,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 	-macro_clustering_max_diameter 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
-# the burst port's clock gate moved later in the built tree, ahead of the repair
-export POST_TREE_EDIT_TCL = $(PROJECT)/flow/top/port_gate.tcl
+# the burst port's clock gate moved later in the built tree, and a clock buffer beside each lane clock pin, ahead of
+# the repair
+export POST_TREE_EDIT_TCL = $(PROJECT)/flow/top/port_gate.tcl $(PROJECT)/flow/top/lane_clock.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # final report with resistance on the supply layers M8 and M9
