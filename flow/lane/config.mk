@@ -68,7 +68,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SINK_WIRE = 40
 export CLOCK_SINK_SLEW = 60
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# hold repaired to 15 ps: at 10 ps, lane sign-off run 4 still found -1.6 ps into the window data pins
+export HOLD_SLACK_MARGIN = 15
 # setup repaired to 10 ps, since many paths of lane-route-5 ended within 15 ps of the clock and flat timing reads a
 # lane's paths a few picoseconds worse than its own run
 export SETUP_SLACK_MARGIN = 10
