@@ -143,6 +143,39 @@ foreach name [lrange $unannotated 0 19] {
   puts "  $name"
 }
 
+# the lanes' clock pins against the largest transition that the lane's own constraints take there
+set lane_sdc constraints/bipred_lane_func.sdc
+set channel [open $lane_sdc]
+set lane_text [read $channel]
+close $channel
+if {![regexp -line {^set_input_transition -max (\S+) \[get_ports \{clk ring_clk\}\]} $lane_text -> clock_transition]} {
+  verdict 0 "$lane_sdc states no clock transition for clk and ring_clk"
+}
+# OpenSTA gives no slew at a hierarchical pin, so the check reads the largest slew at the leaf pins that the pin's net
+# reaches inside the lane. The lane's wire can only slow the edge after the pin, so a pass holds at the pin too.
+set slow_pins {}
+foreach lane $lanes {
+  foreach name {clk ring_clk} {
+    set slew ""
+    foreach pin [get_pins -of_objects [get_nets $lane/$name]] {
+      if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set value [get_property $pin slew_max]
+      if {$slew eq "" || $value > $slew} {
+        set slew $value
+      }
+    }
+    if {$slew eq "" || $slew < 0} {
+      verdict 0 "no slew at the loads of $lane/$name"
+    }
+    puts [format "lane clock pin %s/%s: %.1f ps at its loads in the lane (at most %s)" $lane $name $slew $clock_transition]
+    if {$slew > $clock_transition} {
+      lappend slow_pins [format "%s/%s %.1f ps" $lane $name $slew]
+    }
+  }
+}
+
 # paths
 set side [expr {$check eq "setup" ? "max" : "min"}]
 report_checks -path_delay $side -group_path_count $path_count -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 1
@@ -153,6 +186,9 @@ set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
 puts "FLAT_RESULT $check $corner $mode worst $worst total $total unannotated [llength $unannotated] lanes [llength $lanes]"
 
+if {[llength $slow_pins]} {
+  verdict 0 "[llength $slow_pins] lane clock pins over the lane's clock transition of $clock_transition ps, first [lindex $slow_pins 0]"
+}
 if {[llength $unannotated]} {
   verdict 0 "[llength $unannotated] loaded nets without parasitics, first [lindex $unannotated 0]"
 }
