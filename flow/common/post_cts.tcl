@@ -170,7 +170,11 @@ set ::clock_tree_built 1
 read_sdc $::env(BIPRED_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+if {[info exists ::env(REPAIR_MAX_BUFFER_PERCENT)]} {
+  repair_timing_helper -max_buffer_percent $::env(REPAIR_MAX_BUFFER_PERCENT)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 
 # the stage's report, after repair against the built tree

@@ -72,6 +72,10 @@ export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
 # the repair
 export POST_TREE_EDIT_TCL = $(PROJECT)/flow/top/port_gate.tcl $(PROJECT)/flow/top/lane_clock.tcl
 export HOLD_SLACK_MARGIN = 10
+# The repair may add buffers up to 30% of the instance count, against the default of 20%: with the lanes' views taking
+# the clock transition at their pins, the tree stage of the top stopped with RSZ-0060 after 4,890 hold buffers, with
+# 16.5 ps still to repair at the burst port's registers.
+export REPAIR_MAX_BUFFER_PERCENT = 30
 
 # final report with resistance on the supply layers M8 and M9
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/common/set_rc.tcl
