@@ -29,14 +29,14 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WO
 help:
 	@echo "make kit              run-time ASAP7 platform without the withdrawn macro"
 	@echo "make lane-place       lane through detailed placement, ending in the flow's gate"
-	@echo "make lane-final       lane through clock tree, routing, fill and GDS"
-	@echo "make lane-eco         ECO on the routed lane, ahead of make lane-final"
-	@echo "make lane-vt-eco      Vt swaps on the routed lane, with no routing, ahead of make lane-final"
+	@echo "make lane-final       lane through clock tree, routing, Vt swaps, fill and GDS"
+	@echo "make lane-eco         routing ECO on the routed lane (not in the default chain)"
+	@echo "make lane-vt-eco      Vt swaps on the routed lane, with no routing (part of make lane-final)"
 	@echo "make lane-views       lane abstract and timing views from the routed lane"
 	@echo "make top-place        top through detailed placement, on the lane's views"
-	@echo "make top-final        top through clock tree, routing, fill and GDS"
-	@echo "make top-eco          ECO on the routed top, ahead of make top-final"
-	@echo "make top-vt-eco       Vt swaps on the routed top, with no routing, ahead of make top-final"
+	@echo "make top-final        top through clock tree, routing, Vt swaps, fill and GDS"
+	@echo "make top-eco          routing ECO on the routed top (not in the default chain)"
+	@echo "make top-vt-eco       Vt swaps on the routed top, with no routing (part of make top-final)"
 	@echo "make top-views        the unit's abstract and timing views from the routed top"
 	@echo "make lane-paths       worst setup paths of the placed lane at the slow corner"
 	@echo "make signoff-lane     whole sign-off run of the routed lane"
@@ -81,7 +81,8 @@ lane-route: lane-cts
 # ECO on the routed lane: setup and hold repaired on the routed wires' parasitics, then every net routed again on its
 # guide (ECO_ROUTE_ALL in flow/lane/config.mk; flow/common/eco.tcl); it rewrites 5_route.odb from the router's output
 # 5_3_fillcell.odb. Its router reported no violation on lane-route-5, but sign-off's routing, drc and lvs checks then
-# failed on the result, so the finishing stage takes the router's output unless make lane-eco has been run first.
+# failed on the result, so it is not in the default chain: make lane-final runs the Vt swaps below, which write
+# 5_route.odb again from the router's output.
 lane-eco: lane-route
 	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_eco.done
 
@@ -90,7 +91,7 @@ $(LANE_RESULTS)/5_4_eco.done: $(LANE_RESULTS)/5_3_fillcell.odb flow/common/eco.t
 	touch $@
 
 # Vt swaps on the routed lane (flow/common/vt_eco.tcl): no cell moves and no wire changes; it rewrites 5_route.odb
-# from the router's output. Not in the default chain: its result has had no sign-off run yet.
+# from the router's output, and the finishing stage, the views and sign-off take its result.
 lane-vt-eco: lane-route
 	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_vt_eco.done
 
@@ -98,7 +99,7 @@ $(LANE_RESULTS)/5_4_vt_eco.done: $(LANE_RESULTS)/5_3_fillcell.odb flow/common/vt
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
 	touch $@
 
-lane-final: lane-route
+lane-final: lane-vt-eco
 	$(LANE_FLOW) finish
 
 # the views come from the routed lane; LANE_VIEW_STAGE=3_place gives views of the placed lane for early top runs
@@ -141,7 +142,7 @@ $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
-# the same Vt swaps at the top, slews over VT_ECO_MAX_SLEW included (flow/top/config.mk); not in the default chain
+# the same Vt swaps at the top, slews over VT_ECO_MAX_SLEW included (flow/top/config.mk), ahead of the finishing stage
 top-vt-eco: top-route
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_vt_eco.done
 
@@ -149,7 +150,7 @@ $(TOP_RESULTS)/5_4_vt_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/vt_e
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
 	touch $@
 
-top-final: top-route
+top-final: top-vt-eco
 	$(TOP_FLOW) finish
 
 # the unit's abstract and timing views for the chip, from the routed top
