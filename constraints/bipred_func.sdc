@@ -55,6 +55,13 @@ set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sca
 set_output_delay {*}$core_outside -max 500 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 
+# scan inputs carry no functional path
+# scan_in[k] drives u_lane0/scan_in[k] alone, and in the lane it reaches only scan flops' SI pins, which a flop takes
+# when its SE, scan_en, is high; scan_en is held low here, and check_floorplan's scan/enable check holds every scan
+# flop's SE on scan_en. The lane's views keep their scan pins' arcs for the shift mode, with no condition on scan_en,
+# so the setup check from these ports into u_lane0 is false in this mode; hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # register ring and its scan chain on the south edge
 set ring_outside [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_in[*] scan_in[7]}]
