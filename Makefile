@@ -90,13 +90,15 @@ $(LANE_RESULTS)/5_4_eco.done: $(LANE_RESULTS)/5_3_fillcell.odb flow/common/eco.t
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
-# Vt swaps on the routed lane (flow/common/vt_eco.tcl): no cell moves and no wire changes; it rewrites 5_route.odb
-# from the router's output, and the finishing stage, the views and sign-off take its result.
+# Vt swaps on the routed lane (flow/common/vt_eco.tcl): no cell moves and no wire changes; the swaps are listed, and
+# flow/common/vt_apply.tcl applies them to the router's output in a session of its own and writes 5_route.odb, which
+# the finishing stage, the views and sign-off take.
 lane-vt-eco: lane-route
 	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_vt_eco.done
 
-$(LANE_RESULTS)/5_4_vt_eco.done: $(LANE_RESULTS)/5_3_fillcell.odb flow/common/vt_eco.tcl
+$(LANE_RESULTS)/5_4_vt_eco.done: $(LANE_RESULTS)/5_3_fillcell.odb flow/common/vt_eco.tcl flow/common/vt_apply.tcl
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
 	touch $@
 
 lane-final: lane-vt-eco
@@ -146,8 +148,9 @@ $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
 top-vt-eco: top-route
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_vt_eco.done
 
-$(TOP_RESULTS)/5_4_vt_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/vt_eco.tcl
+$(TOP_RESULTS)/5_4_vt_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/vt_eco.tcl flow/common/vt_apply.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
 	touch $@
 
 top-final: top-vt-eco

@@ -1,6 +1,7 @@
 # Threshold-voltage ECO on the routed database: cells swapped between the kit's Vt flavours (R, L, SL), which share
 # one footprint, so that no cell moves and no wire changes
-# Reads the router's output (5_3_fillcell.odb) and writes 5_route.odb for the finishing stage. Timing comes from the
+# Reads the router's output (5_3_fillcell.odb) and lists the swaps in 5_4_vt_eco.swaps, which flow/common/vt_apply.tcl
+# applies to the router's output, writing 5_route.odb for the finishing stage. Timing comes from the
 # routed wires' parasitics, read for each corner. In rounds:
 # - a data cell on a path that misses setup at the slow corner becomes one flavour faster, where its output keeps
 #   VT_ECO_MARGIN of hold;
@@ -124,6 +125,11 @@ proc try_swap {inst master} {
   return 1
 }
 
+# each cell's flavour as routed, so that the list at the end holds the cells that end on another master
+foreach inst [[ord::get_db_block] getInsts] {
+  set ::vt_original([$inst getName]) [[$inst getMaster] getName]
+}
+
 lassign [vt_report "routed"] setup hold
 for {set round 1} {$round <= 6} {incr round} {
   set changed 0
@@ -207,5 +213,153 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
 }
-puts "vt_eco: $swaps cells swapped in all"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# port registers' clock arrival
+# A port register is one that an input port reaches, or that reaches an output port, through logic alone. Sign-off
+# holds each one's clock arrival at SS within 50 ps of their mean; where one lies more than VT_ECO_PORT_SKEW from the
+# mean of the core clock's port registers (late arrival here, across the loaded corners), the clock buffer that drives
+# its clock pin becomes one flavour slower (an early register) or faster (a late one). That swap stays if neither
+# worst slack gets worse and the largest distance from the mean shrinks. Lane sign-off of lane-route-6 found
+# u_control.port_word[86] 50.06 ps ahead of the mean.
+proc register_inst {inst} {
+  return [regexp {^(S?DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc port_registers {} {
+  set skip {scan_en test_mode rst_n ring_rst_n clk ring_clk}
+  set found [dict create]
+  set seen [dict create]
+  set pending {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getNet] eq "NULL" || [lsearch -exact $skip $name] >= 0 || [string match scan_in* $name]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend pending [list forward [$bterm getNet]]
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      lappend pending [list backward [$bterm getNet]]
+    }
+  }
+  while {[llength $pending]} {
+    lassign [lindex $pending end] direction net
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen $direction,[$net getName]] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set seen $direction,[$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {$direction eq "forward" && [$iterm isInputSignal]} {
+        if {[register_inst $inst]} {
+          dict set found [$inst getName] $inst
+        } else {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [list forward [$output getNet]]
+            }
+          }
+        }
+      } elseif {$direction eq "backward" && [$iterm isOutputSignal]} {
+        if {[register_inst $inst]} {
+          dict set found [$inst getName] $inst
+        } else {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend pending [list backward [$input getNet]]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc port_arrivals {registers} {
+  set arrivals {}
+  foreach inst $registers {
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "NULL" || [get_name [get_property $pin clocks]] ne "clk"} {
+      continue
+    }
+    lappend arrivals [list $inst [get_property $pin arrival_max_rise]]
+  }
+  return $arrivals
+}
+
+proc port_spread {arrivals} {
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set worst 0
+  foreach entry $arrivals {
+    set worst [expr {max($worst, abs([lindex $entry 1] - $mean))}]
+  }
+  return [list $mean $worst]
+}
+
+if {[info exists ::env(VT_ECO_PORT_SKEW)] && $::env(VT_ECO_PORT_SKEW) ne ""} {
+  set registers [port_registers]
+  set arrivals [port_arrivals $registers]
+  if {![llength $arrivals]} {
+    error "vt_eco: no port register on clk"
+  }
+  lassign [port_spread $arrivals] mean spread
+  puts [format "vt_eco: %d port registers on clk, mean clock arrival %.1f ps, farthest %.1f ps from it" \
+    [llength $arrivals] $mean $spread]
+  foreach entry [lrange [lsort -real -decreasing -index 2 [lmap entry $arrivals {list {*}$entry [expr {abs([lindex $entry 1] - $mean)}]}]] 0 4] {
+    puts [format "vt_eco:   %s at %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]]
+  }
+  foreach entry $arrivals {
+    lassign $entry inst arrival
+    if {abs($arrival - $mean) <= $::env(VT_ECO_PORT_SKEW)} {
+      continue
+    }
+    set step [expr {$arrival < $mean ? -1 : 1}]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts "vt_eco: [$inst getName] is [format %.1f [expr {$arrival - $mean}]] ps from the mean, on no clock buffer"
+      continue
+    }
+    set master [flavour_of $driver $step]
+    if {$master eq ""} {
+      puts "vt_eco: [$inst getName] is [format %.1f [expr {$arrival - $mean}]] ps from the mean, [$driver getName] has no flavour to go to"
+      continue
+    }
+    set old [$driver getMaster]
+    if {[try_swap $driver $master]} {
+      lassign [port_spread [port_arrivals $registers]] new_mean new_spread
+      if {$new_spread >= $spread} {
+        $driver swapMaster $old
+        incr swaps -1
+        puts "vt_eco: [$driver getName] back to [$old getName], the farthest port register stayed [format %.1f $new_spread] ps from the mean"
+      } else {
+        set spread $new_spread
+      }
+    }
+  }
+  lassign [port_spread [port_arrivals $registers]] mean spread
+  puts [format "vt_eco: port registers after the swaps: mean %.1f ps, farthest %.1f ps from it" $mean $spread]
+  vt_report "port registers"
+}
+
+# The swaps go to a list that flow/common/vt_apply.tcl applies to the router's output in a session of its own: written
+# from this session, after the flow's extraction, the lane's routed database had lost every minimum-area patch of the
+# router (the DEF of lane-route-6 held 324 RECT shapes against 86,659 in the router's own output), and sign-off's
+# routing check found 13,328 Min_Area markers on M2.
+set list_file $::env(RESULTS_DIR)/5_4_vt_eco.swaps
+set channel [open $list_file w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[info exists ::vt_original([$inst getName])] && [[$inst getMaster] getName] ne $::vt_original([$inst getName])} {
+    puts $channel "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $channel
+puts "vt_eco: $swaps cells swapped in all, listed in $list_file"

@@ -77,3 +77,8 @@ export SETUP_SLACK_MARGIN = 10
 # ECO on the routed lane (make lane-eco, not in the default chain): every net routed again on its guide, since
 # routing the touched nets alone stopped with DRT-1231 at a cell that the ECO had not touched
 export ECO_ROUTE_ALL = 1
+
+# Vt swaps on the routed lane (make lane-vt-eco, part of make lane-final): a port register's clock buffer is swapped
+# where the register lies more than 35 ps from the mean clock arrival of the port registers, read late at SS; sign-off
+# allows 50 ps from the mean of early and late, and found 50.06 ps where this reading gave at most 40.7
+export VT_ECO_PORT_SKEW = 35
