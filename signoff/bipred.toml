@@ -41,6 +41,16 @@ to = ["u_lane*.rst_n", "u_lane*.ring_rst_n"]
 modes = ["func"]
 reason = "every lane synchronises both resets in its own reset_sync, which the lane's own run checks"
 
+# scan inputs in the functional mode
+# The functional constraints make setup from the scan inputs a false path, which marks them asynchronous; scan_in[k]
+# reaches only lane 0's scan flops' SI pins, which scan_en, held low in this mode, deselects.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane0.scan_in"]
+modes = ["func"]
+reason = "scan inputs reach only scan flops' SI pins, which scan_en deselects while it is held low in the functional mode"
+
 # resets in the functional mode
 [[crossing]]
 scheme = "reset"

@@ -16,10 +16,10 @@ foreach line $lines {
   if {[string trim $line] eq ""} {
     continue
   }
-  if {[llength $line] != 2} {
+  # names keep the database's escapes, so the line is split on white space and not read as a Tcl list
+  if {![regexp {^(\S+)\s+(\S+)$} [string trim $line] -> name master_name]} {
     error "vt_apply: unreadable line in $list_file: $line"
   }
-  lassign $line name master_name
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {

@@ -79,6 +79,7 @@ export SETUP_SLACK_MARGIN = 10
 export ECO_ROUTE_ALL = 1
 
 # Vt swaps on the routed lane (make lane-vt-eco, part of make lane-final): a port register's clock buffer is swapped
-# where the register lies more than 35 ps from the mean clock arrival of the port registers, read late at SS; sign-off
-# allows 50 ps from the mean of early and late, and found 50.06 ps where this reading gave at most 40.7
-export VT_ECO_PORT_SKEW = 35
+# where the register lies more than 30 ps from the mean clock arrival of the port registers, read late at SS; sign-off
+# allows 50 ps from the mean of early and late over its own set of port registers, and found u_control.port_word[86]
+# 50.06 ps early where this reading gave 34.5
+export VT_ECO_PORT_SKEW = 30

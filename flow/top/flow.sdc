@@ -11,3 +11,9 @@ unset_case_analysis [get_ports test_mode]
 set test_controls [get_ports {scan_en test_mode}]
 set_max_delay -ignore_clock_latency 5000 -from $test_controls
 set_false_path -hold -from $test_controls
+
+# scan outputs
+# The gate ahead of each scan_out port passes its chain only while scan_en is high, which the functional mode holds
+# low, so setup to these ports has no functional meaning at the core clock; sign-off's shift mode times them at the
+# tester's rate. Timed here, the top's last chain flops missed setup to scan_out by up to 116 ps at global routing.
+set_false_path -setup -to [get_ports {scan_out[*]}]
