@@ -26,11 +26,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # port environment
-# Data inputs come from a buffer. Each clock port comes from the clock buffer that the top puts beside each lane clock
-# pin (flow/top/lane_clock.tcl): with one leaf of the top's tree driving two lanes 60 um apart, the top gave 160 ps at
-# SS there, and flat timing then clocked the lane's registers up to 22 ps later than the lane's own run did.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx12_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+# Every input comes from the specification's BUFx4. The top drives each lane clock pin from a clock buffer beside it
+# (flow/top/lane_clock.tcl): with one leaf of the top's tree driving two lanes 60 um apart, the top gave 160 ps at SS
+# there, and flat timing then clocked the lane's registers up to 22 ps later than the lane's own run did.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 # The lane's views drop the driving cells, which write_timing_model would count into every arc, and take the clock
 # ports' transition from these two lines instead; flat timing holds the top's lane clock pins to the largest. Where a
 # driving cell is set, timing takes the cell's own edge and these lines have no effect.
