@@ -127,6 +127,12 @@ four window macros of a lane are kept out of the lane's tree builder
 hung after it (flow/common/post_cts.tcl) on the nearest net that the ``clk``
 port reaches through buffers alone, ahead of every clock gate, each through a
 clock buffer beside its clock pin.
+At the top, flow/top/lane_clock.tcl puts a clock buffer (``BUFx12``) beside each
+lane's ``clk`` and ``ring_clk`` pin after the tree is built, driving that pin
+alone. The lane's constraints take that buffer as the clock ports' driver, and
+its views take a transition of 10 to 30 ps there; a chip-level tool that rebuilds
+the top's trees must keep each lane clock pin within 30 ps, which the flat timing
+check (scripts/flat_timing.py) reads at the pins' loads.
 The top's clock tree synthesis takes the lanes' insertion delay from their
 Liberty views and reaches the lane pins early by that amount, so that lane and
 spine registers are balanced. A chip-level tool that rebuilds or times the top's

@@ -561,7 +561,9 @@ request. The read data and status come back the same way.
 
 Scan chains are stitched by placement inside each level, one clock domain a
 chain: chains 0 to 6 on ``clk``, chain 7 on ``ring_clk``. At the top, chain i
-runs through the top's own segment and lanes 0 to 7 in turn. No chain changes
+runs through lanes 0 to 7 in turn and ends on the top's own segment, ahead of
+the gate at ``scan_out[i]``, so that no lane input is rewired. Each chain ends on
+its flop nearest its scan output. No chain changes
 clock, so no lockup latch is needed. The flops behind one clock gate are kept
 together in a chain, and the gates are walked in columns across the level, so
 that few scan paths join branches of the tree that are clocked apart. The
