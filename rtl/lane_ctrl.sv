@@ -248,8 +248,7 @@ module lane_ctrl
       logic [119:0] selected;
       selected = 120'd0;
       for (int index = 0; index < 8; index++) begin
-        selected[59:0] = selected[59:0] | ({60{head_select[index]}} & buffer_word[index][59:0]);
-        selected[119:60] = selected[119:60] | ({60{!head_select_n[index]}} & buffer_word[index][119:60]);
+        selected = selected | ({{60{!head_select_n[index]}}, {60{head_select[index]}}} & buffer_word[index]);
       end
       head_word = selected;
     end
