@@ -214,139 +214,162 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 # port registers' clock arrival
-# A port register is one that an input port reaches, or that reaches an output port, through logic alone. Sign-off
-# holds each one's clock arrival at SS within 50 ps of their mean; where one lies more than VT_ECO_PORT_SKEW from the
-# mean of the core clock's port registers (late arrival here, across the loaded corners), the clock buffer that drives
-# its clock pin becomes one flavour slower (an early register) or faster (a late one). That swap stays if neither
-# worst slack gets worse and the largest distance from the mean shrinks. Lane sign-off of lane-route-6 found
-# u_control.port_word[86] 50.06 ps ahead of the mean.
-proc register_inst {inst} {
-  return [regexp {^(S?DFF|SDF)} [[$inst getMaster] getName]]
+# Sign-off holds the clock latency of each register on a port path, at every corner, within 50 ps (5% of the period)
+# of the mean latency of all the clock's registers. Its reading is taken here the same way, at the slow corner, where
+# the lane is widest: a register's latency is midway between the early and the late arrival of its active edge
+# (::clock_arrival::at_vertex of the sign-off SDC helper that the constraints source), the mean is that of every
+# register of clk except the macros', and a port register is an endpoint that an input port's timed path reaches, or a
+# startpoint of an output port's fan-in, with scan_en and test_mode held at 0 as in the func mode. Where a port
+# register lies more than VT_ECO_PORT_SKEW from the mean, the clock buffer that drives its clock pin becomes one
+# flavour slower (an early register) or faster (a late one); where that buffer has no flavour left, the buffer that
+# drives it is tried, up to three levels up the tree. A swap stays if neither worst slack gets worse, the register
+# comes nearer the mean, no port register within VT_ECO_PORT_SKEW leaves it, and the largest distance from the mean
+# grows by 1 ps at most (the mean moves a little with each swap, and a parent buffer's swap that brought one early
+# register 18 ps nearer was refused for 0.1 ps of growth at another early register still to come). Up to lane-route-7 this stage read the
+# late arrival against the port registers' own mean: 33.6 ps where sign-off read 52.5 ps (lane sign-off run 9).
+source /opt/signoff/sdc.tcl
+proc clock_latencies {} {
+  global slow
+  set latencies [dict create]
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all clk]} {
+    error "vt_eco: no register latency on clk"
+  }
+  dict for {pin corners} [dict get $all clk] {
+    if {![dict exists $corners $slow]} {
+      error "vt_eco: no latency at corner $slow for [get_full_name $pin] (corners [dict keys $corners])"
+    }
+    dict set latencies [get_full_name $pin] [expr {[dict get $corners $slow] * 1e12}]
+  }
+  return $latencies
 }
 
+set ::port_pins [dict create]
 proc port_registers {} {
-  set skip {scan_en test_mode rst_n ring_rst_n clk ring_clk}
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
   set found [dict create]
-  set seen [dict create]
-  set pending {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getNet] eq "NULL" || [lsearch -exact $skip $name] >= 0 || [string match scan_in* $name]} {
-      continue
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-      lappend pending [list forward [$bterm getNet]]
-    } elseif {[$bterm getIoType] eq "OUTPUT"} {
-      lappend pending [list backward [$bterm getNet]]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+      lappend inputs $port
     }
   }
-  while {[llength $pending]} {
-    lassign [lindex $pending end] direction net
-    set pending [lrange $pending 0 end-1]
-    if {[dict exists $seen $direction,[$net getName]] || [$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    dict set seen $direction,[$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
-        continue
-      }
-      if {$direction eq "forward" && [$iterm isInputSignal]} {
-        if {[register_inst $inst]} {
-          dict set found [$inst getName] $inst
-        } else {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend pending [list forward [$output getNet]]
-            }
-          }
-        }
-      } elseif {$direction eq "backward" && [$iterm isOutputSignal]} {
-        if {[register_inst $inst]} {
-          dict set found [$inst getName] $inst
-        } else {
-          foreach input [$inst getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-              lappend pending [list backward [$input getNet]]
-            }
-          }
-        }
-      }
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    if {![$end is_path_delay] && ([$end is_check] || [$end is_latch_check])} {
+      set pin [[$end target_clk_path] pin]
+      dict set found [get_full_name $pin] 1
+      dict set ::port_pins [get_full_name $pin] $pin
     }
   }
-  return [dict values $found]
+  set outputs {}
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    if {[$end is_output_delay]} {
+      lappend outputs [$end pin]
+    }
+  }
+  if {[llength $outputs]} {
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+      dict set found [get_full_name $pin] 1
+      dict set ::port_pins [get_full_name $pin] $pin
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  return [dict keys $found]
 }
 
-proc port_arrivals {registers} {
-  set arrivals {}
-  foreach inst $registers {
-    set pin [sta::find_pin "[$inst getName]/CLK"]
-    if {$pin eq "NULL" || [get_name [get_property $pin clocks]] ne "clk"} {
-      continue
-    }
-    lappend arrivals [list $inst [get_property $pin arrival_max_rise]]
-  }
-  return $arrivals
-}
-
-proc port_spread {arrivals} {
-  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+# {mean farthest}: the mean latency of clk's registers and the port register farthest from it, in ps
+proc port_spread {registers} {
+  set latencies [clock_latencies]
+  set values [dict values $latencies]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set worst 0
-  foreach entry $arrivals {
-    set worst [expr {max($worst, abs([lindex $entry 1] - $mean))}]
+  foreach pin $registers {
+    if {[dict exists $latencies $pin]} {
+      set worst [expr {max($worst, abs([dict get $latencies $pin] - $mean))}]
+    }
   }
-  return [list $mean $worst]
+  return [list $mean $worst $latencies]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 if {[info exists ::env(VT_ECO_PORT_SKEW)] && $::env(VT_ECO_PORT_SKEW) ne ""} {
-  set registers [port_registers]
-  set arrivals [port_arrivals $registers]
-  if {![llength $arrivals]} {
+  set registers [lmap pin [port_registers] {if {[string match */CLK $pin]} {set pin} else continue}]
+  lassign [port_spread $registers] mean spread latencies
+  set registers [lmap pin $registers {if {[dict exists $latencies $pin]} {set pin} else continue}]
+  if {![llength $registers]} {
     error "vt_eco: no port register on clk"
   }
-  lassign [port_spread $arrivals] mean spread
-  puts [format "vt_eco: %d port registers on clk, mean clock arrival %.1f ps, farthest %.1f ps from it" \
-    [llength $arrivals] $mean $spread]
-  foreach entry [lrange [lsort -real -decreasing -index 2 [lmap entry $arrivals {list {*}$entry [expr {abs([lindex $entry 1] - $mean)}]}]] 0 4] {
-    puts [format "vt_eco:   %s at %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]]
+  puts [format "vt_eco: %d port registers on clk, mean latency of clk's %d registers %.1f ps at %s, farthest port register %.1f ps from it" \
+    [llength $registers] [dict size $latencies] $mean $slow $spread]
+  set ranked [lsort -real -decreasing -index 1 [lmap pin $registers {list $pin [expr {abs([dict get $latencies $pin] - $mean)}]}]]
+  foreach entry [lrange $ranked 0 9] {
+    puts [format "vt_eco:   %s at %.1f ps" [lindex $entry 0] [dict get $latencies [lindex $entry 0]]]
   }
-  foreach entry $arrivals {
-    lassign $entry inst arrival
-    if {abs($arrival - $mean) <= $::env(VT_ECO_PORT_SKEW)} {
+  foreach entry $ranked {
+    set pin [lindex $entry 0]
+    lassign [port_spread $registers] mean spread latencies
+    set latency [dict get $latencies $pin]
+    if {abs($latency - $mean) <= $::env(VT_ECO_PORT_SKEW)} {
       continue
     }
-    set step [expr {$arrival < $mean ? -1 : 1}]
-    set clock_net [[$inst findITerm CLK] getNet]
-    set driver ""
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set inst [[sta::sta_to_db_pin [dict get $::port_pins $pin]] getInst]
+    set step [expr {$latency < $mean ? -1 : 1}]
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      puts "vt_eco: [$inst getName] is [format %.1f [expr {$arrival - $mean}]] ps from the mean, on no clock buffer"
+      puts "vt_eco: $pin is [format %.1f [expr {$latency - $mean}]] ps from the mean, on no clock buffer"
       continue
     }
     set master [flavour_of $driver $step]
+    for {set level 0} {$master eq "" && $level < 3} {incr level} {
+      set parent [net_driver [[$driver findITerm A] getNet]]
+      if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+        break
+      }
+      set driver $parent
+      set master [flavour_of $driver $step]
+    }
     if {$master eq ""} {
-      puts "vt_eco: [$inst getName] is [format %.1f [expr {$arrival - $mean}]] ps from the mean, [$driver getName] has no flavour to go to"
+      puts "vt_eco: $pin is [format %.1f [expr {$latency - $mean}]] ps from the mean, no buffer within three levels has a flavour to go to"
       continue
     }
     set old [$driver getMaster]
     if {[try_swap $driver $master]} {
-      lassign [port_spread [port_arrivals $registers]] new_mean new_spread
-      if {$new_spread >= $spread} {
+      lassign [port_spread $registers] new_mean new_spread new_latencies
+      set distance [expr {abs([dict get $new_latencies $pin] - $new_mean)}]
+      # registers within the threshold before the swap that leave it
+      set pushed 0
+      foreach other $registers {
+        if {abs([dict get $latencies $other] - $mean) <= $::env(VT_ECO_PORT_SKEW)
+            && abs([dict get $new_latencies $other] - $new_mean) > $::env(VT_ECO_PORT_SKEW)} {
+          incr pushed
+        }
+      }
+      if {$pushed > 0 || $new_spread > $spread + 1.0 || $distance >= abs($latency - $mean)} {
         $driver swapMaster $old
         incr swaps -1
-        puts "vt_eco: [$driver getName] back to [$old getName], the farthest port register stayed [format %.1f $new_spread] ps from the mean"
+        puts "vt_eco: [$driver getName] back to [$old getName], $pin [format %.1f $distance] ps and the farthest port register [format %.1f $new_spread] ps from the mean, $pushed pushed beyond $::env(VT_ECO_PORT_SKEW) ps"
       } else {
-        set spread $new_spread
+        puts [format "vt_eco: %s now %.1f ps from the mean %.1f ps, farthest port register %.1f ps" $pin $distance $new_mean $new_spread]
       }
     }
   }
-  lassign [port_spread [port_arrivals $registers]] mean spread
-  puts [format "vt_eco: port registers after the swaps: mean %.1f ps, farthest %.1f ps from it" $mean $spread]
+  lassign [port_spread $registers] mean spread latencies
+  puts [format "vt_eco: port registers after the swaps: mean latency %.1f ps, farthest port register %.1f ps from it" $mean $spread]
+  foreach entry [lrange [lsort -real -decreasing -index 1 [lmap pin $registers {list $pin [expr {abs([dict get $latencies $pin] - $mean)}]}]] 0 4] {
+    puts [format "vt_eco:   %s at %.1f ps" [lindex $entry 0] [dict get $latencies [lindex $entry 0]]]
+  }
   vt_report "port registers"
 }
 

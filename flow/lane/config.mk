@@ -78,8 +78,9 @@ export SETUP_SLACK_MARGIN = 10
 # routing the touched nets alone stopped with DRT-1231 at a cell that the ECO had not touched
 export ECO_ROUTE_ALL = 1
 
-# Vt swaps on the routed lane (make lane-vt-eco, part of make lane-final): a port register's clock buffer is swapped
-# where the register lies more than 30 ps from the mean clock arrival of the port registers, read late at SS; sign-off
-# allows 50 ps from the mean of early and late over its own set of port registers, and found u_control.port_word[86]
-# 50.06 ps early where this reading gave 34.5
-export VT_ECO_PORT_SKEW = 30
+# Vt swaps on the routed lane (make lane-vt-eco, part of make lane-final): a port register's clock buffer, or one up
+# to three levels above it, is swapped where the register lies more than 44 ps from the mean latency of all the core
+# clock's registers at SS, read as sign-off reads it, against sign-off's 50 ps. On the router's output of lane-route-7
+# this reading gave a mean of 368.9 ps (sign-off: 369.0 ps) and u_control.port_word[34] 60.3 ps early; eight swaps
+# left 42.4 ps, with the mean at 369.2 ps and setup and hold unchanged.
+export VT_ECO_PORT_SKEW = 44
