@@ -76,15 +76,17 @@ global_connect
 # long clock wires buffered, then a clock buffer beside each register clock pin still over the limit at the slow corner
 # The tree builder leaves some registers on branch nets far from their driver: routed, the lane of c36c2c9 reached
 # 79.3 ps of clock slew at TT at u_control.word_valid[1], against the limit of 60. On that lane's tree stage this repair
-# left no register clock pin over 60 ps at SS on estimated wires. At the top the clock wires cross the lanes, and
-# the repair stays off there (CLOCK_SINK_SLEW unset).
+# left no register clock pin over 60 ps at SS on estimated wires. At the top the clock wires cross the lanes, so the
+# long wires stay as they are (CLOCK_SINK_WIRE unset) and only the pins over the limit get a buffer.
 if {[info exists ::env(CLOCK_SINK_SLEW)]} {
   set ::clock_tree_built 1
   read_sdc $::env(BIPRED_SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  repair_clock_nets -max_wire_length $::env(CLOCK_SINK_WIRE)
-  estimate_parasitics -placement
+  if {[info exists ::env(CLOCK_SINK_WIRE)]} {
+    repair_clock_nets -max_wire_length $::env(CLOCK_SINK_WIRE)
+    estimate_parasitics -placement
+  }
   set block [ord::get_db_block]
   set sink_buffers 0
   foreach pin [get_pins -hierarchical */CLK] {

@@ -74,6 +74,11 @@ export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
 # the repair
 export POST_TREE_EDIT_TCL = $(PROJECT)/flow/top/port_gate.tcl $(PROJECT)/flow/top/lane_clock.tcl
 export HOLD_SLACK_MARGIN = 10
+# a clock buffer beside each register clock pin over 60 ps of slew at SS after the tree (flow/common/post_cts.tcl),
+# with no long-wire repair: the tree builder left u_bcast.bus_addr[0] on a leaf 112 um away from its other sinks, and
+# top sign-off run 7 read 78.8 ps at TT there against the limit of 60 (top-route-7's tree stage: 100.7 ps at SS on
+# estimated wires, the only pin over 60)
+export CLOCK_SINK_SLEW = 60
 # The repair may add buffers up to 30% of the instance count, against the default of 20%: with the lanes' views taking
 # the clock transition at their pins, the tree stage of the top stopped with RSZ-0060 after 4,890 hold buffers, with
 # 16.5 ps still to repair at the burst port's registers.
