@@ -114,8 +114,59 @@ south  clocks and resets  ``clk``, ``ring_clk``, ``ring_rst_n``, ``rst_n``      
 south  test               ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``  x 237.18 to 240.444
 =====  =================  =====================================================  ====================
 
-Clocks and resets
+Ports and budgets
 -----------------
+
+Each level has one SDC a mode under constraints/, and sign-off holds them to the
+limits in signoff/bipred.limits.toml and signoff/bipred_lane.limits.toml. A
+budget is the time outside the level, set as the maximum input or output delay.
+It counts from the mean clock arrival at the level's registers, because once the
+tree is built ``at_mean_arrival`` references each delay to the register whose
+clock arrives nearest that mean, not to the clock port. Minimum delays are 0.
+In both modes and at both levels every input, the clock ports included, is
+driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+
+======================================================================  ============  ==========  ===========
+top port                                                                clock         func (ps)   shift (ps)
+======================================================================  ============  ==========  ===========
+``desc_valid``, ``desc_data``, ``desc_ready``                           ``clk``       400         4,000
+``ref_valid``, ``ref_data``, ``ref_sel``, ``ref_last``, ``ref_ready``   ``clk``       500         4,000
+``out_ready``, ``out_valid``, ``out_data``, ``out_tag``                 ``clk``       450         4,000
+``scan_in[6:0]``, ``scan_out[6:0]``                                     ``clk``       500         4,000
+``ring_in``, ``ring_out``, ``scan_in[7]``, ``scan_out[7]``              ``ring_clk``  4,000       4,000
+======================================================================  ============  ==========  ===========
+
+======================================================================  ============  ==========  ===========
+lane port                                                               clock         func (ps)   shift (ps)
+======================================================================  ============  ==========  ===========
+``bus_*``, ``slot_free``, ``smp_*``                                     ``clk``       650         6,500
+``scan_in[6:0]``, ``scan_out[6:0]``                                     ``clk``       650         6,500
+``ring_in``, ``ring_out``, ``scan_in[7]``, ``scan_out[7]``              ``ring_clk``  6,500       6,500
+======================================================================  ============  ==========  ===========
+
+The lane keeps 35% of the period for its side of each port and the top 65%, so
+the lane's budgets are the top's side. ``out_ready`` enables the top's output
+register directly and has 550 ps inside the unit. In ``func`` setup from the
+scan inputs is a false path, since they reach only scan flip-flops' scan inputs,
+which ``scan_en`` deselects while it is held at 0. Their hold stays checked.
+
+``clk`` is 1,000 ps in ``func`` and 10,000 ps in ``shift``, and ``ring_clk`` is
+10,000 ps in both. Setup is signed off at SS (0.63 V, 100 C) and hold at FF,
+with 30 ps setup and 8 ps hold uncertainty and derates of 0.95 and 1.05 on
+cells and nets. Paths between ``clk`` and ``ring_clk`` are bounded to 1,000 ps
+in ``func`` and 10,000 ps in ``shift``, ignoring clock latency and with no hold
+check, because each crossing passes a ``sync_2ff`` or holds its data under a
+synchronised request. ``rst_n`` and ``ring_rst_n`` are bounded to 1,000 ps from
+the ports and, at the top, to each lane's reset pins, with no hold check.
+``scan_en`` and ``test_mode`` are held at 0 by case analysis in ``func`` and at
+1 in ``shift``.
+
+The top is timed by the lanes' views, which leave out the paths inside a lane.
+``python3 scripts/flat_timing.py`` times both levels flat, from each level's
+sign-off netlist and SPEF and the top's constraints of each mode.
+
+Clocks
+------
 
 ``clk`` and ``ring_clk`` are asynchronous. Both enter at the south edge and run
 up the centre channel, which has no rows. flow/top/pre_cts.tcl places a buffer
@@ -127,61 +178,153 @@ four window macros of a lane are kept out of the lane's tree builder
 hung after it (flow/common/post_cts.tcl) on the nearest net that the ``clk``
 port reaches through buffers alone, ahead of every clock gate, each through a
 clock buffer beside its clock pin.
-At the top, flow/top/lane_clock.tcl puts a clock buffer (``BUFx12``) beside each
-lane's ``clk`` and ``ring_clk`` pin after the tree is built, driving that pin
-alone. The lane's constraints take that buffer as the clock ports' driver, and
-its views take a transition of 10 to 30 ps there; a chip-level tool that rebuilds
-the top's trees must keep each lane clock pin within 30 ps, which the flat timing
-check (scripts/flat_timing.py) reads at the pins' loads.
-The top's clock tree synthesis takes the lanes' insertion delay from their
-Liberty views and reaches the lane pins early by that amount, so that lane and
-spine registers are balanced. A chip-level tool that rebuilds or times the top's
-trees must take the lanes' latency from the same views.
 
-Port budgets count from the mean clock arrival of the level's registers. Once
-the tree is built, ``at_mean_arrival`` references each input and output delay to
-the register whose clock arrives nearest that mean, not to the clock port.
+The constraints set no source latency on either clock, so the unit expects each
+clock ideal at its port, with the edge of the ``BUFx4_ASAP7_75t_R`` that drives
+it. The port's net is about 24 fF, most of it the wire of about 220 um up the
+centre channel. In top sign-off run 7 on ``top-route-7`` that edge is 96 to 98 ps at
+SS, 48 ps at TT and 23 ps at FF at both clock ports, and the cell adds 75 to
+85 ps at SS. The 30 ps setup and 8 ps hold uncertainty are the only allowance
+for the SoC clock's jitter and skew at the ports. The SoC must drive each clock
+port with an edge at least as fast as that cell's.
 
-``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released
-without relation to either clock, because each level synchronises both in
-``reset_sync``. The constraints bound only their spread, to 1 ns from the ports
-and, at the top, to the reset pins of each lane, with no hold check. Both resets
-must be asserted together at power-up, since only then is ``lane_mask`` set to
-0xFF ("Interface of the bi-prediction unit", section "Resets").
+The unit's insertion delay is the mean clock arrival at the top's own registers,
+counted from the driving cell's input, from top sign-off run 7:
+
+======  =====================  ==========================
+corner  ``clk`` (ps)           ``ring_clk`` (ps)
+======  =====================  ==========================
+SS      680                    329
+TT      509                    254
+FF      415                    214
+======  =====================  ==========================
+
+The port budgets count from these arrivals. To keep them as written, the SoC's
+tree must reach the unit's clock port earlier than the SoC registers that talk
+to the unit by this much, less the 75 to 85 ps of the driving cell. Sign-off reads the top's port
+registers within 37.0 ps of the mean at SS (at most 50 ps).
+
+Inside each lane the tree adds the lane's own insertion delay, which the lane's
+Liberty views of ``lane-route-7`` give as clock tree path arcs on ``clk`` and
+``ring_clk`` (rising edge, shortest and longest path):
+
+======  =====================  ==========================
+corner  ``clk`` (ps)           ``ring_clk`` (ps)
+======  =====================  ==========================
+SS      221 to 348             49 to 57
+TT      164 to 256             37 to 44
+FF      132 to 204             30 to 35
+======  =====================  ==========================
+
+The top's clock tree synthesis takes these arcs from the views and reaches the
+lane pins early by them, so that lane and spine registers are balanced. After
+the tree is built, flow/top/lane_clock.tcl puts a clock buffer (``BUFx12``)
+beside each lane's ``clk`` and ``ring_clk`` pin, driving that pin alone. The
+lane's constraints drive its clock ports with ``BUFx4_ASAP7_75t_R`` like every
+input, and its views, which drop driving cells, take a transition of 10 to 30 ps
+there instead. Flat timing on lane sign-off run 9 and top sign-off run 7 reads
+12.7 to 20.9 ps at SS and 6.7 to 13.2 ps at FF at the lane clock pins' loads.
+A chip-level tool that rebuilds or times the top's trees must take the lanes'
+latency from the same views and keep each lane clock pin within 30 ps.
+
+Resets
+------
+
+``rst_n`` resets the core (``clk``) and ``ring_rst_n`` the register ring
+(``ring_clk``). Both are active low and may be asserted and released without
+relation to either clock, because each level synchronises both in
+``reset_sync``, which has two flip-flops with asynchronous reset followed by two
+plain flip-flops. Every other register resets synchronously, so each clock must run
+while its reset is asserted. With ``rst_n`` low from cycle c to cycle c+len-1,
+the internal reset is 1 in cycles c+2 to c+len+3, and ``desc_ready``,
+``ref_ready`` and ``out_valid`` are 0 from cycle c+3 to c+len+4 at least. Every
+clock gate is open while its domain is in reset, so no register behind it keeps
+its state.
+
+=====================  ==========================================================================
+event                  effect
+=====================  ==========================================================================
+``rst_n`` alone        Every core register is cleared at both levels, except the core side
+                       of the ring crossings, and rows in flight are lost. The ring keeps running and ``lane_mask`` keeps its value. A ring
+                       access during the reset completes at once with status 0x02 (core in
+                       reset), a write having no effect, and no request stays pending across
+                       the release.
+``ring_rst_n`` alone   Every ring node and the core side of every ring crossing is cleared.
+                       Traffic continues and ``lane_mask`` keeps its value. After the release
+                       a node ignores ``ring_in`` for three ``ring_clk`` edges and then waits
+                       for eight idle bytes, so a frame cut by the reset is lost whole.
+both together          Power-up. As both above, and ``lane_mask`` becomes 0xFF.
+=====================  ==========================================================================
+
+Both resets must be asserted together at power-up, with both clocks running,
+since only then is ``lane_mask`` set. No port accepts a transfer while the logic
+behind it is in reset. The window macros are not cleared and are never read
+before they are written. The cycle-level rules are in "Interface of the
+bi-prediction unit", section "Resets".
 
 Power
 -----
 
-The lane's grid is M1 and M2 rails, M5 strap pairs (0.12 um wide, 0.072 um apart,
-5.4 um pitch) and M6 strap pairs (0.288 um wide, 0.096 um apart), five pairs in
-each 35.392 um period between the reserved bands. Its ``VDD`` and ``VSS`` pins
-are the M6 straps, and the window macros join the M5 straps from their M4 pins.
-The top has rails and seven M6 strap pairs (5.4 um pitch) in the spine, M5
-strap pairs as in the lane over the core, M7 pairs (0.544 um wide, 5.4 um
-pitch) that join the lanes' M6 pins, and M8 and M9 pairs (1.92 um wide, 1 um
-apart, 12.5 um pitch). The top's supply pins are its M9 straps. The upper
-straps are as wide and as dense as the kit's deck and the top's M7 routing
-allow, because they carry the lanes' 336 mW from the bumps: with M7 every
-10.8 um and M8 and M9 pairs 1.6 um wide every 25 um, the top's drop was 3.84%.
+The lane's grid is M1 and M2 rails, M5 strap pairs (0.12 um wide, 0.072 um
+apart, 2.7 um pitch) and M6 strap pairs (0.288 um wide, 0.096 um apart), five
+pairs in each 35.392 um period between the reserved bands. Its ``VDD`` and
+``VSS`` pins are its M6 straps, 29 a rail across the lane's width, and the
+window macros join the M5 straps from their M4 pins. In the spine the top has
+rails, M5 strap pairs (0.12 um wide, 5.4 um pitch) and seven M6 strap pairs
+(5.4 um pitch). Over the whole die it has M7 pairs (0.544 um wide, 0.128 um
+apart, 5.4 um pitch) that join the lanes' M6 pins, and M8 and M9 pairs
+(1.92 um wide, 1 um apart, 12.5 um pitch). M8 and M9 carry supply only. The top's
+supply pins are its M9 straps, 38 a rail, each 1.92 um wide across the die's
+height. The upper straps are as wide and as dense as the kit's deck and the
+top's M7 routing allow, because they carry the lanes' current from the bumps.
+With M7 every 10.8 um and M8 and M9 pairs 1.6 um wide every 25 um, top sign-off
+run 6 read 3.84% of drop.
 
 The specification's 3% static drop a rail is shared as 0.5% inside a lane, fed
 at its M6 pins, and 2.5% at the top. The two add, because the lane is fed from
-the top's grid, and ``python3 scripts/ir_sum.py`` checks their sum from the
-``ir_drop_pct`` figures of both levels' sign-off runs. Each active window macro
-(``fakeram_256x64``) is taken at 4 mW, 16 mW a lane. A lane is estimated at
-36 mW and the unit at about 300 mW.
+the top's grid. Each active window macro (``fakeram_256x64``) is taken at
+4 mW, 16 mW a lane.
+
+=========================  ======  ==========================================================
+level                      limit   measured
+=========================  ======  ==========================================================
+lane                       0.5%    0.292% on VDD at ``u_window1.u_ram_lo``, 42.14 mW
+                                   (lane sign-off run 9 on ``lane-route-7``)
+top                        2.5%    2.04% on VDD and 1.98% on VSS at 351.3 mW, the lanes'
+                                   42.14 mW each stated (power and ir alone on
+                                   ``top-route-7``, runs/sixth_pass.rst)
+sum                        3%      2.34%
+=========================  ======  ==========================================================
+
+Top sign-off run 7 itself read 0.729%, since it counted only the top's own
+14.2 mW. ``python3 scripts/ir_sum.py`` adds the ``ir_drop_pct`` figures of
+both levels' sign-off runs and cannot tell such a figure from one with the
+lanes' power.
 
 The top's drop is computed on an assumed bump map, not the chip's.
 scripts/bumps.py (``make bumps``) writes it from the M9 straps of the top's
-floorplan. Bump sites stand on a 50 um grid, VDD and VSS alternating in a
-checkerboard. Columns are centred on every fourth M9 strap pair (x 32.54 +
-50k um, nine columns) and rows on the die (y 13.275 + 50k um, ten rows), which
-gives 45 bumps a rail. Each bump feeds the M9 strap of its rail over a
-16 x 16 um pad, given as nine feed points 2 um apart along the strap. The IR
-figures of the top, and so their sum with the lane's, hold only for this bump
-map. The chip team must place bumps that match it in pitch, pad size and layer,
-or re-run the top's drop analysis with the chip's feed points in
-signoff/bipred.bumps.toml.
+floorplan into signoff/bipred.bumps.toml. Bump sites stand on a 50 um pitch,
+``VDD`` and ``VSS`` alternating in a checkerboard. Columns are centred on every
+fourth M9 strap pair (x 32.54 + 50k um, nine columns) and rows on the die
+(y 13.275 + 50k um, ten rows), which gives 45 bumps a rail. Each bump feeds the
+M9 strap of its rail over a pad-sized area of 16 x 16 um, given as nine feed
+points 2 um apart along the strap, 405 points a rail. The top's IR figures, and
+so their sum with the lane's, hold only for this bump map. The chip must place
+bumps that match it in pitch, pad size and layer, or the top's drop analysis
+must be run again with the chip's feed points in signoff/bipred.bumps.toml.
+
+M6 over the lanes
+-----------------
+
+One third of each lane's M6 tracks is reserved for the top's broadcast and
+output buses. The lane flow blocks six bands 11.808 um high on a 35.392 um
+period from y 11.776 um in the lane's coordinates, 1,110 of the lane's 3,316 M6
+tracks, and the lane's abstract leaves them open while it is obstructed on M1
+to M5 and on the rest of M6. The lane's M6 supply straps lie between the
+bands. The lanes are placed on the offset that puts the bands on the top's M6
+tracks. The unit's abstract is obstructed on every routing layer, so no
+chip-level wire may cross the unit, and the bands are used by the top's own
+routing only.
 
 Scan
 ----
@@ -192,66 +335,91 @@ port           dir  width  function
 ``scan_en``    in   1      shift enable
 ``test_mode``  in   1      test mode, with ``scan_en`` the test enable of the clock gates
 ``scan_in``    in   8      chain inputs, chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``
-``scan_out``   out  8      chain outputs
+``scan_out``   out  8      chain outputs, 0 while ``scan_en`` is 0
 =============  ===  =====  ==================================================================
 
 Each level has eight chains, stitched by placement after global placement
-(flow/common/scan_stitch.tcl), one clock domain a chain. The ``clk`` flip-flops
-of a level are cut into chains 0 to 6 of equal length, and chain 7 holds the
-``ring_clk`` flip-flops. No chain changes clock, so no lockup latch is needed.
-All flip-flops are scan flip-flops (``SDFH*``) except the first two stages of
-each reset synchroniser. At the top, chain k runs from ``scan_in[k]`` through the
-top's own flip-flops, then through lanes 0 to 7 in order, to ``scan_out[k]``.
-The kit's scan flip-flop has only an inverted output, so a chain's output
-repeats its input either true or inverted.
+(flow/common/scan_stitch.tcl), one clock domain a chain. The ``clk``
+flip-flops of a level are cut into chains 0 to 6 of equal length, and chain 7
+holds the ``ring_clk`` flip-flops. No chain changes clock, so no lockup latch
+is needed. All flip-flops are scan flip-flops (``SDFH*``) except the first two
+stages of each reset synchroniser, six at each level.
 
-In ``func`` both test controls are held at 0 by case analysis. In ``shift`` both
-clocks run at 10 ns (100 MHz), and ``scan_en`` and ``test_mode`` are held at 1
-by case analysis, so each flip-flop takes its scan input and each clock gate is
-open. The tester must change the two controls only while both clocks are
+At the top, chain k runs from ``scan_in[k]`` to ``scan_in[k]`` of ``u_lane0``,
+through lanes 0 to 7 in turn, and then through the top's own segment to the
+gate ahead of ``scan_out[k]``, so that no lane input is rewired. The kit's scan
+flip-flop has only an inverted output and the chains hold no inverter, so a
+chain of odd length gives its input inverted.
+
+==========  ============  =========  ============  ==========  =========  ===================
+chains      clock         in a lane  top segment   at the top  output     one load at 100 MHz
+==========  ============  =========  ============  ==========  =========  ===================
+0, 2, 4     ``clk``       1,729      930           14,762      true       147.62 us
+1, 3, 5, 6  ``clk``       1,730      931           14,771      inverted   147.71 us
+7           ``ring_clk``  45         53            413         inverted   4.13 us
+==========  ============  =========  ============  ==========  =========  ===================
+
+The unit holds 103,783 scan flip-flops, 12,152 in each lane and 6,567 in the
+top's own logic. The chains shift together, so one load takes 14,771 shift
+cycles, 147.71 us at 100 MHz, and the unload of one pattern overlaps the load
+of the next.
+
+The lengths were counted in the routed netlists of ``top-route-7`` and
+``lane-route-7`` (6_final.v), by tracing each ``scan_out`` back through the
+gate ahead of it, buffers and each flip-flop's scan input to ``scan_in``, and
+entering each lane at its ``scan_out`` pin. The scan shift check gives the same
+lengths and polarities on the same netlists (``python3 scripts/scan_shift.py
+--top bipred`` with the top's and the lane's 6_final.v, PASS, 103,783 scan
+flip-flops, and on the lane alone, PASS, as recorded in runs/sixth_pass.rst). The stitching step also prints each
+chain's length in the level's 3_3_place_gp.log, which at the top counts the
+top's own segment only.
+
+In ``shift`` both clocks run at 10 ns (100 MHz), and ``scan_en`` and
+``test_mode`` are held at 1 by case analysis, so each flip-flop takes its scan
+input and each clock gate is open. The tester's two shift clocks need not be
+aligned. ``scan_en`` and ``test_mode`` must change only while both clocks are
 stopped, so the flow bounds the paths from each control to 5 ns (half a shift
 period) with no hold check. The flow also times the chains in ``func`` with the
 controls free, so that the scan paths get hold repair.
 
-A chain's length and polarity are read from the stitched netlists by the scan
-shift check, which prints one line a chain and a verdict line with all lengths::
+Window macro view and estimates
+-------------------------------
 
-    python3 scripts/scan_shift.py --top bipred_lane build/flow/lane/results/asap7/bipred_lane/base/6_final.v
-    python3 scripts/scan_shift.py --top bipred build/flow/top/results/asap7/bipred/base/6_final.v \
-        build/flow/lane/results/asap7/bipred_lane/base/6_final.v
+The window macro ``fakeram_256x64`` of the run-time kit (``make kit``) has a
+Liberty view at a typical corner only (0.7 V, 25 C) and a LEF abstract with no
+layout. Its arcs are used at SS and FF with derates of 0.90 and 1.10, twice the
+5% on other cells. These figures rest on that view and are estimates:
 
-The stitching step also prints each chain's length in the level's
-3_3_place_gp.log, which at the top counts the top's own segment only.
+- the lane's setup and hold on every path into and out of the macros, within
+  the +4.0 ps setup at SS and +5.5 ps hold at FF that lane sign-off run 9 reads
+  over all paths;
+- the lane's power of 42.14 mW, 27.34 mW of it in the macros, which is only what
+  the view and the assumed 4 mW a macro state;
+- every static drop above at both levels, since each rests on that power;
+- the top's power in the drop analysis, which takes the lanes at 42.14 mW each.
 
-Timing constraints
-------------------
+The lane's views carry no arc through a macro to a port, because every lane
+port is registered, so the top's timing does not rest on the macro's view.
+DRC and LVS take the macro as a black box of its LEF pins.
 
-Each level has one SDC a mode. ``clk`` is 1000 ps in ``func`` and ``ring_clk``
-10000 ps, and both are 10000 ps in ``shift``. Setup is signed off at SS and hold
-at FF, with 30 ps setup and 8 ps hold uncertainty and derates of 0.95 and 1.05
-on cells and nets. The window macro has a typical view only and takes 0.90 and
-1.10 in the lane. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load
-5 fF. The lane keeps 35% of the period for its side of each port and the top
-65%, so the lane's delays are the top's side. Minimum delays are 0, and the
-maximum delays in ps are:
+What was not run
+----------------
 
-=====  ========================================================================  ============  ====  =====
-level  ports                                                                     clock         func  shift
-=====  ========================================================================  ============  ====  =====
-top    ``desc_valid``, ``desc_data``, ``desc_ready``                             ``clk``       400   4000
-top    ``ref_valid``, ``ref_data``, ``ref_sel``, ``ref_last``, ``ref_ready``     ``clk``       500   4000
-top    ``out_ready``, ``out_valid``, ``out_data``, ``out_tag``                   ``clk``       450   4000
-top    ``scan_in[6:0]``, ``scan_out[6:0]``                                       ``clk``       500   4000
-top    ``ring_in``, ``ring_out``, ``scan_in[7]``, ``scan_out[7]``                ``ring_clk``  4000  4000
-lane   ``bus_*``, ``slot_free``, ``smp_*``, ``scan_in[6:0]``, ``scan_out[6:0]``  ``clk``       650   6500
-lane   ``ring_in``, ``ring_out``, ``scan_in[7]``, ``scan_out[7]``                ``ring_clk``  6500  6500
-=====  ========================================================================  ============  ====  =====
+Neither level is signed off. Lane sign-off run 9 on ``lane-route-7`` and top
+sign-off run 7 on ``top-route-7`` end ``SIGNOFF FAIL``, and each miss stands
+in signoff/pending with its figure.
 
-Paths between ``clk`` and ``ring_clk`` are bounded to one core period (1000 ps)
-in ``func`` and to 10000 ps in ``shift``, ignoring clock latency and with no
-hold check, because each crossing passes a ``sync_2ff`` or holds its data under
-a synchronised request. The resets are bounded as given above.
+The kit has no LVS deck. Sign-off's ``lvs`` holds each cell's layout to its
+library's and traces the GDS's metal and vias to every pin, supplies included,
+but extracts no device. At the top it traces the lanes to their pins and does
+not check inside them, which the lane's own run does. Both levels passed it.
 
-The top is timed by the lanes' views, which leave out the paths inside a lane.
-``python3 scripts/flat_timing.py`` times both levels flat, from each level's
-sign-off netlist and SPEF and the top's constraints of each mode.
+The kit has no DRC deck for sign-off either, so ``drc`` runs the flow's
+KLayout deck. On a die of more than 36 windows of 10 um the command checks a
+fifth of the windows a run, drawn by its seed. Top sign-off run 7 checked 461 of
+the die's 2,304 windows and lane sign-off run 9 49 of 242, and neither found a
+violation there. No run over every window was made, so about four fifths of each layout
+has not been checked by the deck. Markers in rules that the kit's stock blocks
+also break are counted and not judged: 495,631 in 19 rules at the top and
+28,472 in 15 rules in the lane. The window macros have no layout, so neither
+deck checks inside them.

@@ -211,6 +211,15 @@ M7 straps at their last M8 crossing: VDD's run from y 8.04 to 472.46 um and
 VSS's from 5.12 to 469.54 um, in a core from 1.08 to 475.47 um. The check was
 left as written, and the miss is listed.
 
+The scan shift check on top-route-7's netlist with lane-route-7's passed, run
+after the sign-off runs:
+
+.. code-block:: text
+
+   scan_shift bipred: PASS, every chain passes the pattern, lengths 14762 14771 14762 14771 14762 14771 14771 413, 103783 scan flip-flops
+
+Chains 1, 3, 5, 6 and 7 give their input inverted.
+
 .. image:: bipred_route7.png
    :width: 160
 
