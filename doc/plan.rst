@@ -584,6 +584,45 @@ and 6,815 um2 of cells besides the four macros of 16.72 x 42 um (2,809 um2), and
 structures: the transpose buffers (6,144), the write buffers (1,976), the word
 buffers and filter input registers (1,320) and the port registers (about 510).
 
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - corrected from the first synthesis
+     - placed standard cells, without fill, taps and decaps
+   * - unit
+     - 224,000 (8 x 26,000 + 16,000)
+     - 356,718 synthesised (8 x 42,193 + 19,174), 385,000 to 442,000 placed
+       with the 8 to 24% of growth that this plan allows
+     - 426,008 (8 x 49,749 + 28,016) on ``lane-route-7`` and ``top-route-7``;
+       410,547 on ``lane-route-5`` and ``top-route-4``
+
+The unit is 1.9 times the specification's 224,000 cells, and within the range
+that the first synthesis set. Synthesis of ``lane-route-7`` gives 43,171 cells a
+lane. Placement removes 2,683 of its buffers, and placement, the tree stage and
+routing add about 3,300 repair buffers, 2,765 clock buffers and 3,180 hold
+buffers, 15% more in all. The top grows by 38%, from 20,364 to 28,016, and
+4,922 of its routed cells are hold buffers. Of the lane's 12,158
+flip-flops in ``lane-route-7``, counted by the register names in its routed
+netlist, 6,144 are the two transpose buffers, 2,024 the write buffers (four
+bursts of 240 bits a reference and their pointers), 1,320 the window read
+alignment (a three-word buffer and a 33-sample filter input register a
+reference), 1,051 the filter pipelines, 524 the descriptor entries and slot
+state, 512 the bus and window port registers and 271 the position steppers.
+The other 312 are the sequencer, the ring node, the output queue, the alignment
+register and blend, the credits and the reset synchronisers.
+
+The lane count stays at eight. At 1:1 six lanes give at most 3,000 samples per
+1,000 cycles and would need 99.5% occupancy for the 2,986 of 8K60 4:2:0. At the
+86% that eight lanes reach in the workload run (3,438 of 4,000 in top sign-off
+run 7, figure ``bench_samples_per_kcycle``), six would give about 2,580 and
+seven about 3,010, under 1% above the need, and the floorplan holds two rows of
+four. These are scaled from the eight-lane run, and no run with
+fewer lanes was made. Six lanes would also leave the unit at about 326,500
+cells, still far over 224,000. No function was cut and no logic was added to
+reach a size.
+
 The lane outline is derived in flow/floorplan.py for 52% utilisation of the
 routed lane. The first routed lane (110.6 x 218.7 um, from an assumed 20% growth)
 grew its 7,760 um2 of cells after the scan swap by 10.7% through the tree, hold
