@@ -317,6 +317,50 @@ does not give them.
      - 0 (router)
      -
      - sixth_pass.rst
+   * - ``view-trial-1``
+     - lane
+     - ``a8dd5ba``
+     - fast view of lane-route-7 written four ways
+     -
+     -
+     -
+     -
+     -
+     -
+     - seventh_pass.rst
+   * - ``vt-eco-trial-3``
+     - lane
+     - ``cf88ec0`` (working copy)
+     - Vt ECO on a copy of lane-route-7's router output
+     - +4.03 (ECO, SS)
+     -
+     - +5.50 (ECO, FF)
+     -
+     -
+     -
+     - seventh_pass.rst
+   * - ``lane-route-8``
+     - lane
+     - ``cf88ec0``
+     - lane-route-7 to routing, then Vt ECO, GDS and views again; sign-off run 10 started
+     - +4.03 (ECO, SS)
+     -
+     - +5.50 (ECO, FF)
+     -
+     -
+     -
+     - seventh_pass.rst
+   * - ``top-route-8``
+     - top
+     - ``e1d2e1d``
+     - stopped after placement's resizing step
+     -
+     -
+     -
+     -
+     -
+     -
+     - seventh_pass.rst
    * - ``ci-trial-7``
      - both
      - ``3026334``
