@@ -23,7 +23,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WO
 	LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_RESULTS)/6_final.gds
 
 .PHONY: help kit lane-plan lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-vt-eco lane-final lane-views \
-	top-plan top-synth top-floorplan top-place top-cts top-route top-eco top-vt-eco top-final top-views lane-paths top-paths bumps signoff-lane signoff-top check-floorplan-top check-floorplan-final \
+	top-plan top-synth top-floorplan top-place top-cts top-route top-eco top-vt-eco top-final top-views handoff handoff-lane handoff-top lane-paths top-paths bumps signoff-lane signoff-top check-floorplan-top check-floorplan-final \
 	check-floorplan early-lane early-top bench lock ci clean-lane clean-top checks signoff
 
 help:
@@ -38,6 +38,7 @@ help:
 	@echo "make top-eco          routing ECO on the routed top (not in the default chain)"
 	@echo "make top-vt-eco       Vt swaps on the routed top, with no routing (part of make top-final)"
 	@echo "make top-views        the unit's abstract and timing views from the routed top"
+	@echo "make handoff          views for chip integration from both routed levels, read back against sign-off"
 	@echo "make lane-paths       worst setup paths of the placed lane at the slow corner"
 	@echo "make signoff-lane     whole sign-off run of the routed lane"
 	@echo "make signoff-top      whole sign-off run of the routed top"
@@ -167,6 +168,72 @@ $(TOP_VIEWS)/bipred.lef: $(TOP_RESULTS)/6_final.odb flow/top/views.tcl flow/top/
 		$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			VIEW_CORNER=$$corner TOP_VIEWS=$(TOP_VIEWS) || exit 1; \
 	done
+
+# views for chip integration, one folder a level under build/handoff, from each routed database as it stands: an
+# existing database is taken as is, and only a missing one is built by make lane-final or make top-final
+HANDOFF := $(BUILD)/handoff
+LANE_HANDOFF := $(HANDOFF)/bipred_lane
+TOP_HANDOFF := $(HANDOFF)/bipred
+SIGNOFF_DIR ?= $(BUILD)/signoff
+
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v:
+	$(MAKE) --no-print-directory lane-final
+
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v:
+	$(MAKE) --no-print-directory top-final
+
+# the kit's sequential views without the clock gates' arc condition, which would leave registers untimed in shift
+$(HANDOFF)/liberty.done: scripts/handoff.py scripts/flat_timing.py
+	$(PYTHON) scripts/handoff.py liberty --folder $(HANDOFF)
+	touch $@
+
+# database, layout, netlist, abstract and Liberty copied; SPEF extracted once and written for each corner; the
+# standalone SDC of each mode and corner written in a session of its own
+# $(1) flow command, $(2) level, $(3) results, $(4) views folder, $(5) hand-off folder
+define handoff_views
+	mkdir -p $(5)
+	cp $(3)/6_final.odb $(5)/$(2).odb
+	cp $(3)/6_final.gds $(5)/$(2).gds
+	cp $(3)/6_final.v $(5)/$(2).v
+	cp $(4)/$(2).lef $(5)/$(2).lef
+	for corner in slow typical fast; do cp $(4)/$(2)_$$corner.lib $(5)/$(2)_$$corner.lib || exit 1; done
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_spef.tcl RUN_LOG_NAME_STEM=handoff_spef HANDOFF_DIR=$(5)
+	for corner in slow typical fast; do \
+		for mode in func shift; do \
+			$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$corner \
+				HANDOFF_DIR=$(5) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_LIBERTY=$(HANDOFF)/liberty \
+				HANDOFF_SDC=$(CURDIR)/constraints/$(2)_$$mode.sdc || exit 1; \
+		done; \
+	done
+	touch $(5)/views.done
+endef
+
+$(LANE_HANDOFF)/views.done: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v \
+		$(LANE_VIEWS)/bipred_lane.lef $(HANDOFF)/liberty.done flow/common/handoff_spef.tcl flow/common/handoff_sdc.tcl \
+		constraints/bipred_lane_func.sdc constraints/bipred_lane_shift.sdc
+	$(call handoff_views,$(LANE_FLOW),bipred_lane,$(LANE_RESULTS),$(LANE_VIEWS),$(LANE_HANDOFF))
+
+$(TOP_HANDOFF)/views.done: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+		$(TOP_VIEWS)/bipred.lef $(LANE_HANDOFF)/views.done $(HANDOFF)/liberty.done flow/common/handoff_spef.tcl \
+		flow/common/handoff_sdc.tcl constraints/bipred_func.sdc constraints/bipred_shift.sdc
+	$(call handoff_views,$(TOP_FLOW),bipred,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_HANDOFF))
+
+# read-back in a fresh sta session of every mode and corner, against the level's sign-off figures; it runs each time
+handoff-lane: $(LANE_HANDOFF)/views.done
+	$(PYTHON) scripts/handoff.py readback --level bipred_lane --folder $(LANE_HANDOFF) --liberty $(HANDOFF) \
+		--report $(SIGNOFF_DIR)/bipred_lane/report.json --threads $(THREADS)
+
+handoff-top: $(TOP_HANDOFF)/views.done
+	$(PYTHON) scripts/handoff.py readback --level bipred --folder $(TOP_HANDOFF) --liberty $(HANDOFF) \
+		--extra-liberty '$(LANE_HANDOFF)/bipred_lane_{corner}.lib' --report $(SIGNOFF_DIR)/bipred/report.json \
+		--threads $(THREADS)
+
+# both levels; a failing read-back does not stop the other
+handoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory handoff-lane || failed=1; \
+	$(MAKE) --no-print-directory handoff-top || failed=1; \
+	test $$failed -eq 0
 
 # worst paths of each placed level, in its logs folder as paths.log
 lane-paths: lane-place

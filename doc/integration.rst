@@ -56,6 +56,68 @@ one corner a session, from the top's functional constraints without
 ``set_driving_cell``. The top's abstract, written in the slow session, is
 obstructed on every routing layer.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views that chip integration takes into
+build/handoff/bipred_lane/ and build/handoff/bipred/. Each level's routed
+database is taken as it stands, and only a missing one is built by
+``make lane-final`` or ``make top-final``. The abstract and Liberty come from the
+view targets above, the top's from the routed top. For a level named LEVEL the
+folder holds:
+
+=====================  ================================  ================================================
+view                   file                              written by
+=====================  ================================  ================================================
+database, layout       LEVEL.odb, LEVEL.gds              copied from the routed database
+netlist with scan      LEVEL.v                           copied from the routed database (6_final.v)
+abstract               LEVEL.lef                         ``make lane-views``, ``make top-views``
+Liberty at SS, TT, FF  LEVEL_slow.lib, _typical, _fast   ``make lane-views``, ``make top-views``
+SPEF at SS, TT, FF     LEVEL_slow.spef, _typical, _fast  flow/common/handoff_spef.tcl
+SDC a mode and corner  LEVEL_MODE_CORNER.sdc             flow/common/handoff_sdc.tcl
+read-back figures      readback.tsv, readback/           scripts/handoff.py, scripts/handoff_readback.tcl
+=====================  ================================  ================================================
+
+ASAP7 has one extraction rule set, so the SPEF of the three corners is one
+extraction, written under each corner's name. Max RC at SS and min RC at FF
+are therefore the same parasitics as typical.
+
+The SDCs in constraints/ count port delays from a register near the mean clock
+arrival (``-reference_pin``) and source /opt/signoff/sdc.tcl to find it. The
+handed-off SDC stands alone. It is written by the timer from the level's
+database with the mode's constraints loaded at one corner, and each delay with a
+reference register is shifted by that register's clock arrival at that corner,
+the late arrival for ``-max`` and the early one for ``-min``, as the timer takes
+them. The numbers therefore differ between corners, and there is one file a
+mode and corner.
+
+The kit's clock gate (``ICGx*``) has a condition on its clock arcs under which
+OpenSTA passes no edge while ``ENA`` or ``SE`` is held at 1, so the registers
+behind every gate go untimed in ``shift``. Sign-off times them. The read-back and
+the SDC sessions read copies of the kit's sequential Liberty without that
+condition, in build/handoff/liberty/, and a chip-level timer that reads the kit's
+own views must drop it too.
+
+The read-back times each mode and corner in a fresh ``sta`` session from the
+Liberty, the netlist, the SPEF and the standalone SDC alone, with sign-off's
+settings (on-chip variation, recovery, removal and clock gating checks), and
+fails when a loaded net has no parasitics. ``scripts/handoff.py`` compares its
+worst setup and hold slack with the level's sign-off figures
+(``setup_slack_MODE_CORNER_ns``, ``hold_slack_MODE_CORNER_ns`` in
+build/signoff/LEVEL/report.json, or ``SIGNOFF_DIR``) and fails on a difference
+over 0.5 ps or a missing figure.
+
+===========================  =====================  ===============================================================
+view                         make target            last built and read back
+===========================  =====================  ===============================================================
+lane database, GDS, netlist  ``make handoff-lane``  ``handoff-trial-1`` on ``lane-route-7``, read back
+lane SPEF, SDC               ``make handoff-lane``  ``handoff-trial-1`` on ``lane-route-7``, read back
+lane LEF, Liberty            ``make lane-views``    ``handoff-trial-1`` on ``lane-route-7``, Liberty read back
+top database, GDS, netlist   ``make handoff-top``   not run
+top SPEF, SDC                ``make handoff-top``   not run
+top LEF, Liberty             ``make top-views``     ``handoff-trial-1`` on ``top-route-7``, built and not read back
+===========================  =====================  ===============================================================
+
 Outlines and pins
 -----------------
 

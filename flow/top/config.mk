@@ -29,6 +29,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/bipred_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/bipred_lane_fast.lib
+# the typical corner for the unit's views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_VIEWS)/bipred_lane_typical.lib
 
 # floorplan, lanes, pins and supply grid from flow/floorplan.py
 include $(FLOORPLAN_DIR)/outline.mk
