@@ -342,10 +342,10 @@ does not give them.
    * - ``lane-route-8``
      - lane
      - ``cf88ec0``
-     - lane-route-7 to routing, then Vt ECO, GDS and views again; sign-off run 10 started
-     - +4.03 (ECO, SS)
+     - lane-route-7 to routing, then Vt ECO, GDS and views again; whole sign-off (run 10, PASS)
+     - +4.0 (sign-off, SS)
      -
-     - +5.50 (ECO, FF)
+     - +5.5 (sign-off, FF)
      -
      -
      -

@@ -28,7 +28,7 @@ bipred_lane,exceptions,16
 bipred_lane,hold_slack_ns,0.005495
 bipred_lane,max_delays_ns,11
 bipred_lane,period_ns,1
-bipred_lane,power_mw,42.14
+bipred_lane,power_mw,42.1366
 bipred_lane,setup_slack_ns,0.004026
 bipred_lane,synth_cells,43171
 bipred_lane,timed_endpoints,50116
