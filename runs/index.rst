@@ -472,6 +472,9 @@ does not give them.
      -
      - lane_place.rst
 
+``ci-trial-13`` and ``ci-trial-14`` ran .ci/run on clean clones of ``8483934``
+and ``230c0db`` with an empty HOME: 11 steps passed and none failed in each.
+
 ``ci-trial-6`` ran .ci/run on a clean clone of ``fe3747b`` in the same way,
 with the power-up case of ``e1ccf64``: 11 steps passed and none failed.
 
