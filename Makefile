@@ -247,11 +247,13 @@ bumps: top-floorplan
 	openroad -python -exit scripts/bumps.py $(TOP_RESULTS)/2_floorplan.odb signoff/bipred.bumps.toml
 
 # whole sign-off runs of the routed levels
+# SIGNOFF_FLAGS=--record writes a run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff-lane: lane-final
-	signoff run signoff/bipred_lane.toml
+	signoff run signoff/bipred_lane.toml $(SIGNOFF_FLAGS)
 
 signoff-top: top-final
-	signoff run signoff/bipred.toml
+	signoff run signoff/bipred.toml $(SIGNOFF_FLAGS)
 
 # the project's own checks of the routed levels; every check runs, and any failure fails the target
 LANE_NETLIST := $(LANE_RESULTS)/6_final.v
@@ -276,9 +278,17 @@ checks: lane-final top-final
 	test $$failed -eq 0
 
 # both levels to GDS, the whole sign-off of each, the unit's views, then the own checks; a failure does not stop the rest
+# The lane's sign-off runs on SIGNOFF_LANE_JOBS cores beside the top's build, which reads only the lane's views, and
+# ends before the top's sign-off starts; its output follows once it ends.
+SIGNOFF_LANE_JOBS ?= 4
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-lane || failed=1; \
+	$(MAKE) --no-print-directory lane-views || failed=1; \
+	mkdir -p $(BUILD); \
+	signoff run signoff/bipred_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_FLAGS) >$(BUILD)/signoff_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory top-final || failed=1; \
+	wait $$lane || failed=1; \
+	cat $(BUILD)/signoff_lane.log; \
 	$(MAKE) --no-print-directory signoff-top || failed=1; \
 	$(MAKE) --no-print-directory top-views || failed=1; \
 	$(MAKE) --no-print-directory checks || failed=1; \
