@@ -413,13 +413,17 @@ def top_pdn(plan):
         "set_voltage_domain -name CORE -power VDD -ground VSS",
         "",
         "# rails and straps of the spine, and M7 to M9 over the whole die",
+        "# pdngen ends the M7 straps at their last M8 crossing, 6.96 um above the core's lower edge for VDD and 5.93 um",
+        "# below its upper edge for VSS (top-route-7), where the plan has them over the whole die: they run to the die's",
+        "# edges. No lane supply pin lies in the added ends: the grid has 5,133 M6-M7 vias a net either way.",
         "define_pdn_grid -name top -voltage_domains CORE -pins M9",
         "add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins",
         "add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins",
         f"add_pdn_stripe -grid top -layer M5 -width {m5['width']:g} -spacing {m5['spacing']:g} -pitch {m5['pitch']:g} -offset {m5['offset']:g}",
         f"add_pdn_stripe -grid top -layer M6 -width {m6['width']:g} -spacing {m6['spacing']:g} -pitch {m6['pitch']:g} "
         f"-offset {plan['m6_offset']:g} -number_of_straps {plan['m6_count']}",
-        f"add_pdn_stripe -grid top -layer M7 -width {m7['width']:g} -spacing {m7['spacing']:g} -pitch {m7['pitch']:g} -offset 2",
+        f"add_pdn_stripe -grid top -layer M7 -width {m7['width']:g} -spacing {m7['spacing']:g} -pitch {m7['pitch']:g} -offset 2 "
+        "-extend_to_boundary",
         f"add_pdn_stripe -grid top -layer M8 -width {m8['width']:g} -spacing {m8['spacing']:g} -pitch {m8['pitch']:g} -offset 5",
         f"add_pdn_stripe -grid top -layer M9 -width {m9['width']:g} -spacing {m9['spacing']:g} -pitch {m9['pitch']:g} -offset 5",
         "add_pdn_connect -grid top -layers {M1 M2}",
