@@ -66,6 +66,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/top/south_pins.tcl
 # clock tree and repair against the propagated clock
 export PROJECT_FLOW = $(PROJECT)/flow
 export PRE_CTS_TCL = $(PROJECT)/flow/top/pre_cts.tcl
+# south inputs whose nearest load lies over 20 um from the centre channel's mouth get a buffer there at the start of the
+# tree stage (flow/top/south_buffers.tcl). On top-route-8's tree stage, global route's estimate of the slew at SS at
+# each south input's first cell fell from 444-555 ps (scan_in) and 297-357 ps (ring_in) to 270 ps at most, against
+# the limit of 320; rst_n, whose loads lie near the mouth, rose from 171 to 278 ps on another route, and clk and
+# ring_clk, which the tree takes, stay at 282 ps.
+export SOUTH_BUFFER_DISTANCE = 20
+export SOUTH_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The tree builder clustered the lanes' clock pins up to 437 um apart by default, which left 494 ps of slew at a lane pin.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -macro_clustering_size 4 \

@@ -50,3 +50,6 @@ foreach clock {clk ring_clk} {
   puts "pre_cts: $clock drives clock_root_$clock at ([ord::dbu_to_microns $x], [ord::dbu_to_microns [$row_box yMin]]), which drives [llength $loads] loads"
 }
 global_connect
+
+# a buffer at the spine's edge for each south input whose loads lie far from the centre channel's mouth
+source $::env(PROJECT_FLOW)/top/south_buffers.tcl
