@@ -102,8 +102,15 @@ $(LANE_RESULTS)/5_4_vt_eco.done: $(LANE_RESULTS)/5_3_fillcell.odb flow/common/vt
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
 	touch $@
 
+# The flow's finishing stage merges the GDS again at every call, with new dates in it, so that each make call that
+# passed through lane-final changed the lane's GDS: the top's levels check then found a GDS other than the one that
+# the lane's sign-off had read. The stage now runs only when the Vt ECO's output is newer.
 lane-final: lane-vt-eco
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/6_final.done
+
+$(LANE_RESULTS)/6_final.done: $(LANE_RESULTS)/5_4_vt_eco.done
 	$(LANE_FLOW) finish
+	touch $@
 
 # the views come from the routed lane; LANE_VIEW_STAGE=3_place gives views of the placed lane for early top runs
 LANE_VIEW_STAGE ?= 6_final
@@ -154,8 +161,13 @@ $(TOP_RESULTS)/5_4_vt_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/vt_e
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
 	touch $@
 
+# as for the lane; the top's GDS holds the lane's, so a new lane GDS merges the top's again
 top-final: top-vt-eco
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.done
+
+$(TOP_RESULTS)/6_final.done: $(TOP_RESULTS)/5_4_vt_eco.done $(LANE_RESULTS)/6_final.gds
 	$(TOP_FLOW) finish
+	touch $@
 
 # the unit's abstract and timing views for the chip, from the routed top
 TOP_VIEWS := $(TOP_WORK)/views
