@@ -81,7 +81,11 @@ A lane sign-off was run again first in that build folder (lane sign-off run
 11, the same database as run 10 with the GDS merged again): SIGNOFF PASS, 28
 checks passed, the same figures as run 10.
 
-Top sign-off run 8 on ``top-route-9``: TOPVERDICT
+Top sign-off run 8 on ``top-route-9`` (``e467dee``, -j 5, 1 hour 42 minutes):
+SIGNOFF FAIL, 25 checks passed; slack, clocks and levels failed only because
+their pending rows had nothing left under them (each said "remove the row"),
+and electrical stayed open on one slew. With those rows removed, one miss of
+the specification is left at the top.
 
 - Hold at FF +2.5 ps (``u_bcast.stage_descriptor[0]`` to
   ``g_collect[7].u_collect.g_tag[4].value[0]``): the miss of run 7 at
@@ -98,7 +102,10 @@ Top sign-off run 8 on ``top-route-9``: TOPVERDICT
   M5 out of the channel (table above) brings the data nets to 165 to 172 ps but
   ``ring_clk`` to 389 ps, unless the clock ports' nets get the wide rule too,
   which was not tried.
-- TOPFIGURES
+- Setup +12.1 ps at SS, clock slew 50.6 ps, port skew 41.7 ps, clock skew
+  120.5 ps, static drop 2.05% with the lanes' 351.5 mW stated, 28,758 placed
+  cells, drc 0 on the windows that the deck reads; levels passed on lane
+  sign-off run 11, which judged the same lane GDS.
 
 Flat timing on ``top-route-9``
 ------------------------------
@@ -125,4 +132,7 @@ Not done in this pass
 
 - ``ring_in[6]``'s slew at the mouth buffer (above).
 - Flat hold at the inputs (above).
+- The own checks other than the floorplan check and flat timing (scan shift,
+  four-state, Vt share, static-drop sum) were not run on ``top-route-9``; the
+  release run ran them on its own databases.
 - Lane utilisation 52.6% (the lane was not rebuilt).

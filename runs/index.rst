@@ -352,15 +352,48 @@ does not give them.
      - seventh_pass.rst
    * - ``top-route-8``
      - top
-     - ``e1d2e1d``
-     - stopped after placement's resizing step
+     - ``e1d2e1d``; again at ``9c10e92``
+     - first stopped after placement's resizing step; again stopped in detailed routing, to leave the cores to the release run
+     - +1.0 (global route)
+     - 0
+     - +9.8 (global route)
+     -
+     -
+     -
+     - seventh_pass.rst, eighth_pass.rst
+   * - ``south-trial-1``
+     - top
+     - ``9c10e92`` and drafts of flow/top/south_buffers.tcl
+     - global route of top-route-8's tree stage in scratch sessions, four variants for the south inputs
      -
      -
      -
      -
      -
      -
-     - seventh_pass.rst
+     - eighth_pass.rst
+   * - ``top-route-9``
+     - top
+     - ``e467dee``
+     - GDS on lane-route-8's views, whole sign-off (run 8, FAIL: one slew open, three stale pending rows)
+     - +12.1 (sign-off, SS)
+     -
+     - +2.5 (sign-off, FF)
+     -
+     - 0 (router)
+     -
+     - eighth_pass.rst
+   * - ``release-1``
+     - both
+     - ``9c10e92``
+     - fresh clone, make signoff and make handoff (lane PASS, top FAIL)
+     - +6.9 (top sign-off, SS)
+     -
+     - -8.3 (top sign-off, FF)
+     -
+     - 0 (router)
+     -
+     - release_1.rst
    * - ``ci-trial-7``
      - both
      - ``3026334``
@@ -471,6 +504,10 @@ does not give them.
      -
      -
      - lane_place.rst
+
+``ci-trial-15`` ran .ci/run on a clean clone of ``cc063d2`` with an empty HOME,
+beside the release run: 11 steps passed and none failed in 17 minutes 52
+seconds. CI16LINE
 
 ``ci-trial-13`` and ``ci-trial-14`` ran .ci/run on clean clones of ``8483934``
 and ``230c0db`` with an empty HOME: 11 steps passed and none failed in each.
