@@ -110,12 +110,12 @@ over 0.5 ps or a missing figure.
 ===========================  =====================  ===============================================================
 view                         make target            last built and read back
 ===========================  =====================  ===============================================================
-lane database, GDS, netlist  ``make handoff-lane``  ``handoff-trial-1`` on ``lane-route-7``, read back
-lane SPEF, SDC               ``make handoff-lane``  ``handoff-trial-1`` on ``lane-route-7``, read back
-lane LEF, Liberty            ``make lane-views``    ``handoff-trial-1`` on ``lane-route-7``, Liberty read back
-top database, GDS, netlist   ``make handoff-top``   not run
-top SPEF, SDC                ``make handoff-top``   not run
-top LEF, Liberty             ``make top-views``     ``handoff-trial-1`` on ``top-route-7``, built and not read back
+lane database, GDS, netlist  ``make handoff-lane``  ``release-1`` (``9c10e92``), read back: 12 of 12 within 0.5 ps
+lane SPEF, SDC               ``make handoff-lane``  ``release-1`` (``9c10e92``), read back: 12 of 12 within 0.5 ps
+lane LEF, Liberty            ``make lane-views``    ``release-1`` (``9c10e92``), Liberty read back with the top
+top database, GDS, netlist   ``make handoff-top``   ``release-1`` (``9c10e92``), read back: 12 of 12 within 0.5 ps
+top SPEF, SDC                ``make handoff-top``   ``release-1`` (``9c10e92``), read back: 12 of 12 within 0.5 ps
+top LEF, Liberty             ``make top-views``     ``release-1`` (``9c10e92``), built and not read back
 ===========================  =====================  ===============================================================
 
 Outlines and pins

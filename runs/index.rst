@@ -507,7 +507,8 @@ does not give them.
 
 ``ci-trial-15`` ran .ci/run on a clean clone of ``cc063d2`` with an empty HOME,
 beside the release run: 11 steps passed and none failed in 17 minutes 52
-seconds. CI16LINE
+seconds. ``ci-trial-16`` ran it on ``76322ca`` in the same way: 11 passed and none
+failed in 16 minutes 40 seconds.
 
 ``ci-trial-13`` and ``ci-trial-14`` ran .ci/run on clean clones of ``8483934``
 and ``230c0db`` with an empty HOME: 11 steps passed and none failed in each.

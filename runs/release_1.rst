@@ -9,7 +9,9 @@ empty build folder, on this machine (15 cores, 47 GB), with:
    make signoff THREADS=10 SIGNOFF_FLAGS=--record
    make handoff THREADS=10
 
-The run started at 15:41:29 UTC on 2026-12-24. Beside it, ``top-route-8``
+Release 1.0 is not signed off: the lane's sign-off passes and the top's
+fails (below). The run started at 15:41:29 UTC on 2026-12-24 and ended at
+22:03:57. Beside it, ``top-route-8``
 (stopped in detailed routing), ``top-route-9`` and their sign-off runs used 4
 to 5 cores, and ci-trial-15 ran for 18 minutes at its start, so its durations
 are those of a shared machine. 
@@ -25,8 +27,8 @@ Steps and durations
    lane sign-off (beside the top's build) 19:21         SIGNOFF PASS, 27 passed
    top build to the Vt ECO and GDS        20:31         detailed routing 19:0x to 20:25 at 10 threads
    top sign-off                           21:19         SIGNOFF FAIL, 24 passed
-   top views, own checks                  CHECKS
-   make handoff                           HANDOFF
+   top views, own checks                  21:50         make signoff ended with status 2 after 6 h 9 min (22,122 s)
+   make handoff                           22:03:57      13 min 46 s (826 s); the whole release 6 h 22 min (22,948 s)
 
 Verdicts
 --------
@@ -53,9 +55,40 @@ Verdicts
 Own checks (make checks)
 ------------------------
 
-OWNCHECKS
+``make checks`` ran every check and counted 2 failures:
+
+.. code-block:: text
+
+   scan_shift bipred_lane   PASS, chains 1729 1730 1729 1730 1729 1730 1730 45, 12,152 scan flip-flops
+   scan_shift bipred        PASS, chains 14762 14771 14762 14771 14762 14771 14771 413, 103,783 scan flip-flops
+   four_state bipred_lane   PASS, outputs known in every cycle from cycle 3 of each clock, 600 core cycles
+   four_state bipred        PASS, likewise
+   vt_share bipred_lane     PASS, SLVT 9.12% of 49,749 cells (at most 32%)
+   vt_share bipred          PASS, SLVT 6.51% of 28,736 cells
+   check_floorplan lane     FAIL, 1 of 36 checks: utilisation
+   check_floorplan top      not run: the make rule stops after the lane's check fails
+   flat_timing              FAIL, setup at SS +4.0 ps (func) and +531.3 ps (shift) pass;
+                            hold at FF -44.3 ps in func and shift, total -735.2 ps
+   ir_sum                   PASS, 0.292 + 0.794 = 1.086% (at most 3%), with the top's drop
+                            counted without the lanes' power, so understated
+
+The top's floorplan check was not run in the release; on ``top-route-9`` it
+fails pins/supply for a change that ``9c10e92`` does not have, and on
+``top-route-7`` it failed routing/supply, which this commit still has.
 
 Views (make handoff)
 --------------------
 
-HANDOFFVIEWS
+``make handoff`` ended with status 0. It wrote, for each level under
+build/handoff, the database, GDS, netlist, LEF abstract, Liberty at SS, TT and
+FF, SPEF at each corner and a standalone SDC for each mode and corner, and
+read them back in fresh sta sessions against the level's sign-off figures:
+
+.. code-block:: text
+
+   level         figures equal to sign-off (within 0.5 ps)   largest difference
+   bipred_lane   12 of 12                                     0.001 ps (func setup, typical)
+   bipred        12 of 12                                     0.000 ps
+
+The top's read-back gives hold -8.265 ps at FF in both modes, as its sign-off
+does: the views carry the miss.
