@@ -345,10 +345,38 @@ def top_plan():
     # supply straps: M5 and M6 serve the spine's rows, M7 joins the lanes' M6 pins, M8 and M9 spread the bumps' supply
     m6_offset = round(spine[0] + 2.0 - core[1], 3)
     m6_count = math.floor((spine[1] - spine[0] - 4.0 - M6_STRAP["width"] * 2 - M6_STRAP["spacing"]) / M6_STRAP["pitch"]) + 1
+    m8_layout = m8_strap_layout(core)
     return {"level": "top", "die": die, "core": core, "macros": lanes, "halo": HALO, "spine": spine, "channels": channels,
             "group_gap": 4, "pin_edges": edges, "m6_offset": m6_offset, "m6_count": m6_count,
-            "m5_strap": M5_STRAP | {"offset": 0.3}, "m6_strap": M6_STRAP, "m7_strap": M7_STRAP, "m8_strap": M8_STRAP, "m9_strap": M9_STRAP,
-            "routing": ["M1", "M7"], "supply_layers": ["M8", "M9"]}
+            "m5_strap": M5_STRAP | {"offset": 0.3}, "m6_strap": M6_STRAP, "m7_strap": M7_STRAP, "m8_strap": M8_STRAP | m8_layout,
+            "m9_strap": M9_STRAP, "routing": ["M1", "M7"], "supply_layers": ["M8", "M9"]}
+
+
+def m8_strap_layout(core):
+    """Pitch and offset of the M8 straps, VDD first, so that each net's M7 straps, which pdngen ends at that net's
+    outermost M8 crossings, reach within an M7 pitch of the core's lower and upper edges. Pitches fall from the plan's
+    in 0.1 um steps, offsets (a strap's centre above the core's lower edge) rise in 0.02 um steps; the first pitch with
+    a fit is taken, with the offset that leaves the largest gap smallest."""
+    width, spacing = M8_STRAP["width"], M8_STRAP["spacing"]
+    height = core[3] - core[1]
+    reach = M7_STRAP["pitch"]
+    for pitch_step in range(30):
+        pitch = round(M8_STRAP["pitch"] - pitch_step * 0.1, 3)
+        best = None
+        for step in range(round(reach / 0.02)):
+            vdd = width / 2 + step * 0.02
+            gaps = []
+            for centre in (vdd, vdd + width + spacing):
+                count = math.floor((height - width / 2 - centre) / pitch) + 1
+                if count < 1:
+                    break
+                last = centre + (count - 1) * pitch
+                gaps += [centre - width / 2, height - (last + width / 2)]
+            if len(gaps) == 4 and (best is None or max(gaps) < best[0] - 1e-9):
+                best = (max(gaps), vdd)
+        if best is not None and best[0] <= reach:
+            return {"pitch": pitch, "offset": round(best[1], 3), "gap": round(best[0], 3)}
+    raise SystemExit("floorplan: no M8 pitch and offset bring each net's M7 straps within an M7 pitch of the core's edges")
 
 
 def edge_slots(low, high, pitch, offset, step):
@@ -413,11 +441,12 @@ def top_pdn(plan):
         "set_voltage_domain -name CORE -power VDD -ground VSS",
         "",
         "# rails and straps of the spine, and M7 to M9 over the whole die",
-        "# pdngen ends the M7 straps at their last M8 crossing, 6.96 um above the core's lower edge for VDD and 5.93 um",
-        "# below its upper edge for VSS, short of the plan's grid over the whole die. Run to the die's edges",
-        "# (-extend_to_boundary, top-route-9), they became 424 supply pin shapes on M7, where the unit's supply pins are on",
-        "# M9 alone, and they reached no further lane supply pin (5,133 M6-M7 vias a net either way): they end as pdngen",
-        "# ends them.",
+        "# pdngen ends each net's M7 straps at that net's outermost M8 crossings. With M8 at a 12.5 um pitch and a 5 um",
+        "# offset, the M7 straps of VDD started 6.96 um above the core's lower edge and those of VSS ended 5.93 um below its",
+        "# upper edge (top-route-7), more than an M7 pitch. Run to the die's edges instead (-extend_to_boundary,",
+        "# top-route-9), they became 424 supply pin shapes on M7, where the unit's supply pins are on M9 alone. So the plan",
+        f"# picks the M8 pitch and offset, VDD first, that bring both nets' M7 straps within {m8['gap']:g} um of the core's",
+        "# lower and upper edges.",
         "define_pdn_grid -name top -voltage_domains CORE -pins M9",
         "add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins",
         "add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins",
@@ -425,7 +454,8 @@ def top_pdn(plan):
         f"add_pdn_stripe -grid top -layer M6 -width {m6['width']:g} -spacing {m6['spacing']:g} -pitch {m6['pitch']:g} "
         f"-offset {plan['m6_offset']:g} -number_of_straps {plan['m6_count']}",
         f"add_pdn_stripe -grid top -layer M7 -width {m7['width']:g} -spacing {m7['spacing']:g} -pitch {m7['pitch']:g} -offset 2",
-        f"add_pdn_stripe -grid top -layer M8 -width {m8['width']:g} -spacing {m8['spacing']:g} -pitch {m8['pitch']:g} -offset 5",
+        f"add_pdn_stripe -grid top -layer M8 -width {m8['width']:g} -spacing {m8['spacing']:g} -pitch {m8['pitch']:g} "
+        f"-offset {m8['offset']:g} -starts_with POWER",
         f"add_pdn_stripe -grid top -layer M9 -width {m9['width']:g} -spacing {m9['spacing']:g} -pitch {m9['pitch']:g} -offset 5",
         "add_pdn_connect -grid top -layers {M1 M2}",
         "add_pdn_connect -grid top -layers {M2 M5}",
