@@ -83,11 +83,59 @@ foreach lane $lanes {
 }
 
 # constraints
+# The port budgets count from the register nearest the mean clock arrival (at_mean_arrival, from sign-off's SDC
+# helper). At the top's own sign-off the lanes are blocks, which the helper leaves out of the mean, so the budgets
+# count from a top register; every port of the unit is registered in the top. Flat, the lanes' registers (eight
+# times the top's) would move the mean onto a lane register, which on top-route-9 was clocked 39 ps before the top's
+# at FF, and the ports would be timed against a clock that no register on their paths sees. So the mean is taken
+# over the registers outside the lanes here as well: once the helper is sourced, its list of register latencies
+# drops the lanes' registers.
+proc top_registers_only {command code result op} {
+  if {[file tail [lindex $command end]] ne "sdc.tcl" || [info commands ::clock_arrival::latencies] eq ""} {
+    return
+  }
+  if {[info commands ::clock_arrival::unit_latencies] ne ""} {
+    rename ::clock_arrival::unit_latencies {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::unit_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    set dropped 0
+    dict for {clock pins} [::clock_arrival::unit_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {[regexp {^u_lane[0-7]/} [sta::get_full_name $pin]]} {
+          incr dropped
+        } else {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    set ::lane_registers_dropped $dropped
+    return $found
+  }
+}
+set lane_registers_dropped 0
+trace add execution source leave top_registers_only
+
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 if {[catch {source $sdc} message]} {
   verdict 0 "cannot read $sdc: $message"
+}
+trace remove execution source leave top_registers_only
+if {![array exists ::clock_arrival::chosen] || ![array size ::clock_arrival::chosen]} {
+  verdict 0 "$sdc chose no register at the mean clock arrival"
+}
+if {$lane_registers_dropped == 0} {
+  verdict 0 "no lane register was left out of the mean clock arrival"
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  regexp {^([^,]*),(.*)$} $key -> clock label
+  if {[regexp {^u_lane[0-7]/} $label]} {
+    verdict 0 "the budgets of $clock count from a lane register, $label"
+  }
+  puts "port budgets of $clock count from $label (lane registers left out of the mean: $lane_registers_dropped)"
 }
 
 foreach clock [all_clocks] {
