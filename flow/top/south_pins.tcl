@@ -1,4 +1,4 @@
-# wide wires for the south pins' nets, and their run across the centre channel on M5 or higher
+# wide wires for the south pins' nets, spaced on M5, and their run across the centre channel on M5 or higher
 # Those nets cross the centre channel, which holds no cells, between the south edge and the spine, about 220 um with
 # no buffer on the way. At minimum width the first buffer of ring_in[6] saw 0.544 ns of slew at SS (top sign-off
 # run 6, limit 0.32 ns). The kit's next allowed width is five times the minimum.
@@ -8,14 +8,19 @@
 # So global route gets no M2 or M3 capacity in the channel below the spine's lowest row.
 # M4 and M5 stay at the minimum: on them the wide wires met the ports' and vias' narrow shapes in polygons that break
 # the kit's rule of rectangles only (147 Rect Only markers that the router could not remove, top-route-7's first try).
-create_ndr -name south_pins -width {M2 0.09 M3 0.09 M6 0.16 M7 0.16}
+# On M5 the nets keep five times the minimum spacing from other wires instead. On top-route-10, with every channel
+# run on M5 at the minimum spacing, the router laid the nets side by side for 215 um: clk carried 49.6 fF, 24.1 fF
+# of it coupled to ring_in[1] beside it and 18.9 fF to ring_out[7], and its first buffer saw 0.575 ns at SS, four
+# other first cells 0.322 to 0.399 ns (top sign-off run 9), where ring_in[6], with no neighbour, had 10.9 fF.
+# The clock ports' nets take the rule too: the tree leaves their run from the port to the spine without a rule.
+create_ndr -name south_pins -width {M2 0.09 M3 0.09 M6 0.16 M7 0.16} -spacing {M5 0.12}
 
 set block [ord::get_db_block]
 set die_bottom [[$block getDieArea] yMin]
 set wide 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getNonDefaultRule] ne "NULL"} {
     continue
   }
   set box [$bterm getBBox]
@@ -25,7 +30,7 @@ foreach bterm [$block getBTerms] {
   assign_ndr -ndr south_pins -net [$net getName]
   incr wide
 }
-puts "south_pins: $wide nets on five times the minimum width"
+puts "south_pins: $wide nets on the wide rule, five times the minimum spacing on M5"
 
 # the channel: between the partitions on either side of the south pins, from the die's edge to 4 um below the
 # spine's lowest row
