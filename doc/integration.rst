@@ -42,7 +42,15 @@ clock-to-output and hide hold misses at the top. The constraints are the lane's
 functional ones without ``set_driving_cell``, which the model would count into
 every arc, and with ``scan_en`` and ``test_mode`` free, so that the scan pins
 have arcs in both modes. Each Liberty view holds the lane's insertion delay as
-clock tree path arcs on ``clk`` and ``ring_clk``. Early views are not handed over.
+clock tree path arcs on ``clk`` and ``ring_clk``. Each clocked output has one
+arc, which OpenSTA's ``write_timing_model`` takes from the latest arrival with
+the derates set aside, so at FF it is later than the output's earliest arrival:
+at the top, with its early derate of 0.95, ``u_lane7``'s ``bus_credit[0]`` read
+271.9 ps after the lane's clock pin, and flat timing 252.6 ps (top sign-off
+run 8, lane sign-off run 11). A tool that times hold at the top from these views
+should take the lanes' arcs early at 0.85, as the top's flow does in its own
+constraints (flow/top/flow.sdc); sign-off's constraints keep 0.95, and
+scripts/flat_timing.py judges those paths flat. Early views are not handed over.
 They take parasitics estimated from the placement, and have ideal clocks for the
 placed lane (``LANE_VIEW_STAGE=3_place``) and propagated clocks for a lane with a
 clock tree (``LANE_VIEW_STAGE=4_cts`` after ``make lane-cts``).
@@ -334,8 +342,13 @@ pairs in each 35.392 um period between the reserved bands. Its ``VDD`` and
 window macros join the M5 straps from their M4 pins. In the spine the top has
 rails, M5 strap pairs (0.12 um wide, 5.4 um pitch) and seven M6 strap pairs
 (5.4 um pitch). Over the whole die it has M7 pairs (0.544 um wide, 0.128 um
-apart, 5.4 um pitch) that join the lanes' M6 pins, and M8 and M9 pairs
-(1.92 um wide, 1 um apart, 12.5 um pitch). M8 and M9 carry supply only. The top's
+apart, 5.4 um pitch) that join the lanes' M6 pins, M8 pairs (1.92 um wide,
+1 um apart, 12.3 um pitch from 2.04 um above the core's lower edge, VDD first)
+and M9 pairs (1.92 um wide, 1 um apart, 12.5 um pitch). The M8 pitch and
+offset bring each net's M7 straps, which end at that net's outermost M8
+crossings, within 4 um of the core's lower and upper edges (flow/floorplan.py,
+from ``18fbdb0``; before it, M8 was at 12.5 um and 6.96 and 5.93 um were left).
+M8 and M9 carry supply only. The top's
 supply pins are its M9 straps, 38 a rail, each 1.92 um wide across the die's
 height. The upper straps are as wide and as dense as the kit's deck and the
 top's M7 routing allow, because they carry the lanes' current from the bumps.

@@ -394,6 +394,28 @@ does not give them.
      - 0 (router)
      -
      - release_1.rst
+   * - ``south-trial-2``
+     - top
+     - ``f17611a``
+     - global route of top-route-9's tree stage in a scratch session, no M2 or M3 in the centre channel
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ninth_pass.rst
+   * - ``top-route-10``
+     - top
+     - ``6598338``
+     - GDS on lane-route-8's views, whole sign-off (run 9, OPEN: five slews)
+     - +12.9 (sign-off, SS)
+     -
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0 (router)
+     -
+     - ninth_pass.rst
    * - ``ci-trial-7``
      - both
      - ``3026334``
@@ -504,6 +526,10 @@ does not give them.
      -
      -
      - lane_place.rst
+
+``ci-trial-17`` ran .ci/run on a clean clone of ``6598338`` with an empty HOME,
+at low priority beside ``top-route-10``: 11 steps passed and none failed in 20
+minutes.
 
 ``ci-trial-15`` ran .ci/run on a clean clone of ``cc063d2`` with an empty HOME,
 beside the release run: 11 steps passed and none failed in 17 minutes 52
