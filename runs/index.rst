@@ -416,6 +416,17 @@ does not give them.
      - 0 (router)
      -
      - ninth_pass.rst
+   * - ``top-route-11``
+     - top
+     - ``6d5078d``
+     - top-route-10 from global route on, whole sign-off (run 10, PASS)
+     - +17.8 (sign-off, SS)
+     -
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0 (router)
+     -
+     - ninth_pass.rst
    * - ``ci-trial-7``
      - both
      - ``3026334``
@@ -529,7 +540,8 @@ does not give them.
 
 ``ci-trial-17`` ran .ci/run on a clean clone of ``6598338`` with an empty HOME,
 at low priority beside ``top-route-10``: 11 steps passed and none failed in 20
-minutes.
+minutes. ``ci-trial-18`` ran it on ``698c31c`` in the same way, beside top
+sign-off run 10: 11 passed and none failed.
 
 ``ci-trial-15`` ran .ci/run on a clean clone of ``cc063d2`` with an empty HOME,
 beside the release run: 11 steps passed and none failed in 17 minutes 52

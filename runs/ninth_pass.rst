@@ -3,7 +3,8 @@ Ninth pass: the south nets on M5, the M8 straps, and hold from the lanes' output
 
 This pass took on the three misses that ``top-route-9`` left (runs/eighth_pass.rst):
 the slew at ``ring_in[6]``'s mouth buffer, flat hold at FF, and the M7 straps'
-ends. It rebuilt the top on the same lane (``top-route-10``).
+ends. It rebuilt the top on the same lane twice (``top-route-10``, then
+``top-route-11`` from global route on).
 
 The south nets across the centre channel
 ----------------------------------------
@@ -148,9 +149,49 @@ sign-off run 9 named, and the worst hold path is the top sign-off's. No path
 from a lane's output misses; with ``6598338``'s derate the top's hold repair
 covered them.
 
+The top on ``6d5078d``: ``top-route-11``
+---------------------------------------
+
+``top-route-11`` is ``top-route-10`` from global route on, with ``6d5078d``'s
+spacing on the south nets (a copy of ``top-route-10``'s build folder with the
+global route and later results removed, dates set to one instant; its tree
+stage is ``top-route-10``'s), at 10 threads, 1 hour 36 minutes, most of it in
+detailed routing. Global route: 38 nets on the south pins' rule, no overflow,
+setup +4.8 ps after repair, 382 hold buffers; the router ended with 0
+violations; the Vt ECO made 276 swaps and read setup +16.83 ps and hold
++4.85 ps. scripts/check_floorplan.py on the routed top: PASS, 66 checks.
+
+Sign-off's electrical and parasitics checks alone, in an output folder of their
+own, passed 13 of 14 items on it, the one failure being the pending row
+``bipred:electrical`` with nothing under it; the worst slew of the top was
+0.308 ns (``place5677/A``). An OpenSTA session on that SPEF read 133 to 261 ps
+at SS at the south inputs' first cells (``clk`` 184 ps, ``ring_clk`` 151 ps).
+``698c31c`` removes the row (its message gives 152 ps as the lowest of these,
+read from part of the list).
+
+Top sign-off run 10 on ``top-route-11`` (checkout at ``698c31c``, -j 8, 1 hour
+12 minutes, drc 53 minutes): **SIGNOFF PASS**, 29 checks passed, with lane
+sign-off run 12 (SIGNOFF PASS) under the levels check. Setup +17.8 ps at SS,
+hold +6.1 ps at FF, clock slew 49.4 ps, port skew 40.2 ps, clock skew
+123.3 ps, static drop 2.16% with the lanes' 351.5 mW stated (scripts/ir_sum.py:
+0.292 + 2.158 = 2.450%, PASS), 28,908 placed cells, 343,004 in all levels, drc
+passed on the 461 windows that the deck reads. This is the first run in which
+both levels pass; neither was built by one ``make signoff`` from an empty build
+folder (the lane is ``lane-route-8``'s build, the top was built on a copy of
+it), so release 1.1 from a fresh clone is still to run.
+
+Flat timing on top sign-off run 10 and lane sign-off run 12 (4 threads): PASS in
+all four sessions, func setup at SS +4.0 ps, func and shift hold at FF +5.5 ps,
+shift setup +513.8 ps.
+
+The project's other checks of the top on ``top-route-11``: scan shift PASS
+(eight chains, 103,783 scan flip-flops with the lanes'), four-state PASS,
+SLVT 6.67% of 28,908 cells, PASS.
+
 CI
 --
 
 ``ci-trial-17`` ran .ci/run on a clean clone of ``6598338`` with an empty HOME,
 at low priority beside ``top-route-10``: 11 steps passed and none failed in 20
-minutes.
+minutes. ``ci-trial-18`` ran it on ``698c31c`` in the same way, beside top
+sign-off run 10: 11 passed and none failed.

@@ -3,19 +3,19 @@ bipred,bench_cycles,5743
 bipred,bench_first_row_ns,151
 bipred,bench_last_row_ns,5735
 bipred,bench_samples_per_kcycle,3438
-bipred,cell_area_um2,4484.18
+bipred,cell_area_um2,4469
 bipred,core_area_um2,223176
 bipred,die_area_um2,225221
 bipred,excepted_endpoints,312
 bipred,exceptions,21
-bipred,hold_slack_ns,0.005265
+bipred,hold_slack_ns,0.00605
 bipred,max_delays_ns,11
 bipred,period_ns,1
-bipred,power_mw,351.577
-bipred,setup_slack_ns,0.012941
+bipred,power_mw,351.543
+bipred,setup_slack_ns,0.017778
 bipred,synth_cells,20364
 bipred,timed_endpoints,31040
-bipred,wire_length_um,356140
+bipred,wire_length_um,356065
 bipred_lane,bench_cycles,5743
 bipred_lane,bench_first_row_ns,151
 bipred_lane,bench_last_row_ns,5735
