@@ -315,12 +315,15 @@ check-floorplan-top: top-place
 	$(PYTHON) scripts/check_floorplan.py --level top --plan $(TOP_PLAN)/plan.json --config flow/top/config.mk \
 		--odb $(TOP_RESULTS)/3_place.odb --stage placed
 
-# the routed levels
+# the routed levels, both checked whatever the first gives, and the target fails if either fails
 check-floorplan-final: lane-final top-final
+	@failed=0; \
 	$(PYTHON) scripts/check_floorplan.py --level lane --plan $(LANE_PLAN)/plan.json --config flow/lane/config.mk \
-		--odb $(LANE_RESULTS)/6_final.odb --stage routed
+		--odb $(LANE_RESULTS)/6_final.odb --stage routed || failed=$$((failed + 1)); \
 	$(PYTHON) scripts/check_floorplan.py --level top --plan $(TOP_PLAN)/plan.json --config flow/top/config.mk \
-		--odb $(TOP_RESULTS)/6_final.odb --stage routed
+		--odb $(TOP_RESULTS)/6_final.odb --stage routed || failed=$$((failed + 1)); \
+	echo "check-floorplan-final: $$failed of 2 levels failed"; \
+	test $$failed -eq 0
 
 early-lane: lane-place
 	signoff run signoff/bipred_lane.toml --early $(LANE_RESULTS)/3_place.odb
