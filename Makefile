@@ -22,13 +22,14 @@ LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(LANE
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOORPLAN_DIR=$(TOP_PLAN) \
 	LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_RESULTS)/6_final.gds
 
-.PHONY: help kit lane-plan lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-vt-eco lane-final lane-views \
+.PHONY: help kit lane-plan lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-vt-eco lane-final lane-views \
 	top-plan top-synth top-floorplan top-place top-cts top-route top-eco top-vt-eco top-final top-views handoff handoff-lane handoff-top lane-paths top-paths bumps signoff-lane signoff-top check-floorplan-top check-floorplan-final \
 	check-floorplan early-lane early-top bench lock ci clean-lane clean-top checks signoff
 
 help:
 	@echo "make kit              run-time ASAP7 platform without the withdrawn macro"
 	@echo "make lane-place       lane through detailed placement, ending in the flow's gate"
+	@echo "make lane-grt         lane through clock tree and global route, where changes are judged"
 	@echo "make lane-final       lane through clock tree, routing, Vt swaps, fill and GDS"
 	@echo "make lane-eco         routing ECO on the routed lane (not in the default chain)"
 	@echo "make lane-vt-eco      Vt swaps on the routed lane, with no routing (part of make lane-final)"
@@ -75,6 +76,10 @@ lane-place: lane-floorplan
 
 lane-cts: lane-place
 	$(LANE_FLOW) cts
+
+# global route alone, where a change to the lane is judged before detailed routing
+lane-grt: lane-cts
+	$(LANE_FLOW) grt
 
 lane-route: lane-cts
 	$(LANE_FLOW) route

@@ -87,6 +87,72 @@ if {[info exists ::env(CLOCK_SINK_SLEW)]} {
     repair_clock_nets -max_wire_length $::env(CLOCK_SINK_WIRE)
     estimate_parasitics -placement
   }
+  # the tree's leaf drivers downsized: each clock buffer that drives no other buffer takes the smallest of
+  # CLOCK_LEAF_BUFFERS that keeps every pin it drives within CLOCK_LEAF_SLEW at the slow corner
+  if {[info exists ::env(CLOCK_LEAF_BUFFERS)]} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set leaf 1
+      foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+          set leaf 0
+          break
+        }
+      }
+      if {$leaf} {
+        lappend leaves $inst
+      }
+    }
+    set original [dict create]
+    foreach inst $leaves {
+      dict set original [$inst getName] [[$inst getMaster] getName]
+    }
+    set pending $leaves
+    set sizes {}
+    foreach size $::env(CLOCK_LEAF_BUFFERS) {
+      foreach inst $pending {
+        replace_cell [$inst getName] $size
+      }
+      estimate_parasitics -placement
+      set worst [dict create]
+      foreach pin [get_pins -hierarchical */CLK] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            set name [[$driver getInst] getName]
+            set slew [get_property $pin slew_max]
+            if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+              dict set worst $name $slew
+            }
+          }
+        }
+      }
+      set next {}
+      foreach inst $pending {
+        set name [$inst getName]
+        if {[dict exists $worst $name] && [dict get $worst $name] > $::env(CLOCK_LEAF_SLEW)} {
+          lappend next $inst
+        }
+      }
+      lappend sizes "$size [expr {[llength $pending] - [llength $next]}]"
+      set pending $next
+    }
+    foreach inst $pending {
+      replace_cell [$inst getName] [dict get $original [$inst getName]]
+    }
+    estimate_parasitics -placement
+    puts "post_cts: [llength $leaves] leaf clock drivers: [join $sizes {, }], [llength $pending] kept as built"
+  }
   set block [ord::get_db_block]
   set sink_buffers 0
   foreach pin [get_pins -hierarchical */CLK] {

@@ -67,6 +67,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # buffer beside it (flow/common/post_cts.tcl)
 export CLOCK_SINK_WIRE = 40
 export CLOCK_SINK_SLEW = 60
+# each leaf driver of the tree sized to its load: the smallest of these that keeps every clock pin it drives within
+# CLOCK_LEAF_SLEW (ps) at SS on estimated wires (flow/common/post_cts.tcl). With BUFx12 at every leaf, the tree took
+# 505 um2, 2.28% of the lane's core, and the routed lane's cells, taps and macros filled 52.6% against the target of 52%
+# (lane-route-8); sized, lane-trial-3 filled 51.7% at global route, with its worst clock slew at TT 39.9 ps on global
+# route's parasitics (lane-route-8: 41.7 ps there, 35.3 ps at lane sign-off run 12).
+export CLOCK_LEAF_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CLOCK_LEAF_SLEW = 45
 export POST_CTS_TCL = $(PROJECT)/flow/common/post_cts.tcl
 # hold repaired to 15 ps: at 10 ps, lane sign-off run 4 still found -1.6 ps into the window data pins
 export HOLD_SLACK_MARGIN = 15
