@@ -427,6 +427,39 @@ does not give them.
      - 0 (router)
      -
      - ninth_pass.rst
+   * - ``lane-trial-1``
+     - lane
+     - ``6e7696f`` and uncommitted CTS settings
+     - global route on lane-route-8's placement
+     - +10.0 (after repair)
+     -
+     - +15.0 (after repair)
+     - 0
+     -
+     - 11,572.1 (macros incl.)
+     - tenth_pass.rst
+   * - ``lane-trial-2``
+     - lane
+     - ``6e7696f`` and uncommitted CTS settings
+     - global route on lane-route-8's placement
+     - +10.1 (after repair)
+     -
+     - +15.0 (after repair)
+     - 0
+     -
+     - 11,453.2 (macros incl.)
+     - tenth_pass.rst
+   * - ``lane-trial-3``
+     - lane
+     - the settings of ``6e3ac20`` (uncommitted tree)
+     - global route on lane-route-8's placement
+     - +10.0 (after repair)
+     -
+     - +15.0 (after repair)
+     - 0
+     -
+     - 11,448.9 (macros incl.)
+     - tenth_pass.rst
    * - ``ci-trial-7``
      - both
      - ``3026334``
