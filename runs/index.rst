@@ -427,6 +427,17 @@ does not give them.
      - 0 (router)
      -
      - ninth_pass.rst
+   * - ``release-1.1``
+     - both
+     - ``6e7696f``
+     - make signoff and make handoff from an empty build folder (lane and top SIGNOFF PASS)
+     - +4.0 lane, +17.8 top (sign-off, SS)
+     -
+     - +5.5 lane, +6.1 top (sign-off, FF)
+     - 0
+     - 0
+     -
+     - release_1_1.rst
    * - ``lane-trial-1``
      - lane
      - ``6e7696f`` and uncommitted CTS settings

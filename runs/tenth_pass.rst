@@ -1,5 +1,5 @@
 Tenth pass: release 1.1, and the lane's clock leaves for its utilisation
-=======================================================================
+========================================================================
 
 This pass ran release 1.1 (release_1_1.rst) and, beside it, three trials of the
 lane's clock tree through global route, for the one target still open: the
