@@ -585,7 +585,8 @@ does not give them.
 ``ci-trial-19`` ran .ci/run on a clean clone of ``7221ca6`` with an empty HOME:
 11 steps passed and none failed in 16 minutes. ``ci-trial-20`` ran it on
 ``6e3ac20`` in the same way, at low priority beside the release run: 11 passed
-and none failed in 26 minutes.
+and none failed in 26 minutes. ``ci-trial-21`` ran it on ``62f1bc0`` (records
+on ``6e3ac20``) on an idle machine: 11 passed and none failed in 16 minutes.
 
 ``ci-trial-17`` ran .ci/run on a clean clone of ``6598338`` with an empty HOME,
 at low priority beside ``top-route-10``: 11 steps passed and none failed in 20
