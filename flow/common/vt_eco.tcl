@@ -5,8 +5,8 @@
 # routed wires' parasitics, read for each corner. In rounds:
 # - a data cell on a path that misses setup at the slow corner becomes one flavour faster, where its output keeps
 #   VT_ECO_MARGIN of hold;
-# - a data cell on a path that misses hold at the fast corner becomes one flavour slower, where its output keeps
-#   VT_ECO_MARGIN of setup;
+# - a data cell on a path that misses hold at the fast corner (or at each of VT_ECO_HOLD_CORNERS) becomes one
+#   flavour slower, where its output keeps VT_ECO_MARGIN of setup;
 # - the driver of a pin whose slew at the slow corner exceeds VT_ECO_MAX_SLEW becomes one flavour faster.
 # Latches and clock gates keep their flavour, and so do clock nets' buffers; a register may change where it launches
 # a hold miss or drives a slow slew. Every swap is kept only if
@@ -33,6 +33,10 @@ foreach corner $::env(CORNERS) {
 }
 set slow [lindex $::env(CORNERS) 0]
 set fast [lindex $::env(CORNERS) end]
+set hold_corners $fast
+if {[info exists ::env(VT_ECO_HOLD_CORNERS)]} {
+  set hold_corners $::env(VT_ECO_HOLD_CORNERS)
+}
 
 proc vt_report {when} {
   set setup [sta::worst_slack -max]
@@ -160,11 +164,13 @@ for {set round 1} {$round <= 6} {incr round} {
       lappend planned [list $best 1]
     }
   }
-  # hold at the fast corner: one slower cell a path, the one with the most setup to spare
+  # hold at each of VT_ECO_HOLD_CORNERS: one slower cell a path, the one with the most setup to spare
   set paths {}
-  foreach path_end [find_timing_paths -path_delay min -corner $fast -group_path_count 200 -endpoint_path_count 1 \
-      -slack_max $target] {
-    lappend paths [path_cells $path_end 1]
+  foreach corner $hold_corners {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $target] {
+      lappend paths [path_cells $path_end 1]
+    }
   }
   foreach cells $paths {
     set best ""
@@ -223,9 +229,13 @@ for {set round 1} {$round <= 6} {incr round} {
 # register lies more than VT_ECO_PORT_SKEW from the mean, the clock buffer that drives its clock pin becomes one
 # flavour slower (an early register) or faster (a late one); where that buffer has no flavour left, the buffer that
 # drives it is tried, up to three levels up the tree. A swap stays if neither worst slack gets worse, the register
-# comes nearer the mean, no port register within VT_ECO_PORT_SKEW leaves it, and the largest distance from the mean
-# grows by 1 ps at most (the mean moves a little with each swap, and a parent buffer's swap that brought one early
-# register 18 ps nearer was refused for 0.1 ps of growth at another early register still to come). Up to lane-route-7 this stage read the
+# comes nearer the mean, no port register within VT_ECO_PORT_SKEW leaves it by more than 0.5 ps, and the largest
+# distance from the mean grows by 1 ps at most (the mean moves a little with each swap, and a parent buffer's swap
+# that brought one early register 18 ps nearer was refused for 0.1 ps of growth at another early register still to
+# come). With BUFx4 leaves, on release 1.2's router output, the first form of the rule refused every leaf swap that
+# brought an early register nearer, each for one or two registers pushed past 44 ps, and left 56.1 ps; with 0.5 ps
+# allowed it refused none and left 43.9 ps. Up to
+# lane-route-7 this stage read the
 # late arrival against the port registers' own mean: 33.6 ps where sign-off read 52.5 ps (lane sign-off run 9).
 source /opt/signoff/sdc.tcl
 proc clock_latencies {} {
@@ -313,47 +323,56 @@ if {[info exists ::env(VT_ECO_PORT_SKEW)] && $::env(VT_ECO_PORT_SKEW) ne ""} {
   }
   puts [format "vt_eco: %d port registers on clk, mean latency of clk's %d registers %.1f ps at %s, farthest port register %.1f ps from it" \
     [llength $registers] [dict size $latencies] $mean $slow $spread]
-  set ranked [lsort -real -decreasing -index 1 [lmap pin $registers {list $pin [expr {abs([dict get $latencies $pin] - $mean)}]}]]
-  foreach entry [lrange $ranked 0 9] {
+  foreach entry [lrange [lsort -real -decreasing -index 1 [lmap pin $registers {list $pin [expr {abs([dict get $latencies $pin] - $mean)}]}]] 0 9] {
     puts [format "vt_eco:   %s at %.1f ps" [lindex $entry 0] [dict get $latencies [lindex $entry 0]]]
   }
-  foreach entry $ranked {
-    set pin [lindex $entry 0]
+  # Passes repeat while a swap stays, so that a register whose own buffer has no slower flavour left tries the
+  # buffers above it. The latencies are read again only after a swap stays.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set kept 0
     lassign [port_spread $registers] mean spread latencies
-    set latency [dict get $latencies $pin]
-    if {abs($latency - $mean) <= $::env(VT_ECO_PORT_SKEW)} {
-      continue
-    }
-    set inst [[sta::sta_to_db_pin [dict get $::port_pins $pin]] getInst]
-    set step [expr {$latency < $mean ? -1 : 1}]
-    set driver [net_driver [[$inst findITerm CLK] getNet]]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      puts "vt_eco: $pin is [format %.1f [expr {$latency - $mean}]] ps from the mean, on no clock buffer"
-      continue
-    }
-    set master [flavour_of $driver $step]
-    for {set level 0} {$master eq "" && $level < 3} {incr level} {
-      set parent [net_driver [[$driver findITerm A] getNet]]
-      if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
-        break
+    set ranked [lsort -real -decreasing -index 1 [lmap pin $registers {list $pin [expr {abs([dict get $latencies $pin] - $mean)}]}]]
+    foreach entry $ranked {
+      set pin [lindex $entry 0]
+      set latency [dict get $latencies $pin]
+      if {abs($latency - $mean) <= $::env(VT_ECO_PORT_SKEW)} {
+        continue
       }
-      set driver $parent
+      set inst [[sta::sta_to_db_pin [dict get $::port_pins $pin]] getInst]
+      set step [expr {$latency < $mean ? -1 : 1}]
+      set driver [net_driver [[$inst findITerm CLK] getNet]]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        puts "vt_eco: $pin is [format %.1f [expr {$latency - $mean}]] ps from the mean, on no clock buffer"
+        continue
+      }
       set master [flavour_of $driver $step]
-    }
-    if {$master eq ""} {
-      puts "vt_eco: $pin is [format %.1f [expr {$latency - $mean}]] ps from the mean, no buffer within three levels has a flavour to go to"
-      continue
-    }
-    set old [$driver getMaster]
-    if {[try_swap $driver $master]} {
+      for {set level 0} {$master eq "" && $level < 3} {incr level} {
+        set parent [net_driver [[$driver findITerm A] getNet]]
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+          break
+        }
+        set driver $parent
+        set master [flavour_of $driver $step]
+      }
+      if {$master eq ""} {
+        puts "vt_eco: $pin is [format %.1f [expr {$latency - $mean}]] ps from the mean, no buffer within three levels has a flavour to go to"
+        continue
+      }
+      set old [$driver getMaster]
+      if {![try_swap $driver $master]} {
+        continue
+      }
       lassign [port_spread $registers] new_mean new_spread new_latencies
       set distance [expr {abs([dict get $new_latencies $pin] - $new_mean)}]
-      # registers within the threshold before the swap that leave it
+      # registers within the threshold before the swap that leave it by more than 0.5 ps, since each swap moves the
+      # mean by about 0.1 ps, which alone carries a register at the threshold past it
       set pushed 0
       foreach other $registers {
         if {abs([dict get $latencies $other] - $mean) <= $::env(VT_ECO_PORT_SKEW)
-            && abs([dict get $new_latencies $other] - $new_mean) > $::env(VT_ECO_PORT_SKEW)} {
+            && abs([dict get $new_latencies $other] - $new_mean) > $::env(VT_ECO_PORT_SKEW) + 0.5} {
           incr pushed
+          puts [format "vt_eco:   %s from %.2f to %.2f ps" $other [expr {[dict get $latencies $other] - $mean}] \
+            [expr {[dict get $new_latencies $other] - $new_mean}]]
         }
       }
       if {$pushed > 0 || $new_spread > $spread + 1.0 || $distance >= abs($latency - $mean)} {
@@ -362,7 +381,15 @@ if {[info exists ::env(VT_ECO_PORT_SKEW)] && $::env(VT_ECO_PORT_SKEW) ne ""} {
         puts "vt_eco: [$driver getName] back to [$old getName], $pin [format %.1f $distance] ps and the farthest port register [format %.1f $new_spread] ps from the mean, $pushed pushed beyond $::env(VT_ECO_PORT_SKEW) ps"
       } else {
         puts [format "vt_eco: %s now %.1f ps from the mean %.1f ps, farthest port register %.1f ps" $pin $distance $new_mean $new_spread]
+        set mean $new_mean
+        set spread $new_spread
+        set latencies $new_latencies
+        incr kept
       }
+    }
+    puts "vt_eco: port register pass $pass, $kept swaps kept"
+    if {$kept == 0} {
+      break
     }
   }
   lassign [port_spread $registers] mean spread latencies
