@@ -8,9 +8,9 @@
 # - a data cell on a path that misses hold at the fast corner (or at each of VT_ECO_HOLD_CORNERS) becomes one
 #   flavour slower, where its output keeps VT_ECO_MARGIN of setup;
 # - the driver of a pin whose slew at the slow corner exceeds VT_ECO_MAX_SLEW becomes one flavour faster.
-# Latches and clock gates keep their flavour, and so do clock nets' buffers; a register may change where it launches
-# a hold miss or drives a slow slew. Every swap is kept only if
-# the worst setup and hold slack of the block do not get worse. The general ECO (flow/common/eco.tcl) routes again,
+# Latches and clock gates keep their flavour, and so do clock nets' buffers (but see VT_ECO_HOLD_CLOCK below); a
+# register may change where it launches a hold miss or drives a slow slew. Every swap is kept only if the worst setup
+# and hold slack of the block do not get worse. The general ECO (flow/common/eco.tcl) routes again,
 # which on the lane lost the router's minimum-area patches; this one needs no routing.
 utl::set_metrics_stage "vteco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -129,6 +129,30 @@ proc try_swap {inst master} {
   return 1
 }
 
+# the clock buffer that drives a path's capturing register, or "" where the endpoint is no register on a buffer
+# With VT_ECO_HOLD_CLOCK set, a hold miss with no data cell left to slow takes this buffer one flavour faster, so that
+# the capturing register's clock comes earlier. The buffer's other registers lose that much setup and gain hold on the
+# paths they launch, and try_swap keeps the swap only where neither worst slack gets worse. At the top of 547bc16, a
+# lane's bus_credit output reached u_dispatch.credit_pulse[6] through an AND2 and a BUF already at R, and missed hold
+# by 1.31 ps at the fast corner after the data-cell rounds.
+set hold_clock [expr {[info exists ::env(VT_ECO_HOLD_CLOCK)] && $::env(VT_ECO_HOLD_CLOCK)}]
+proc capture_clock_driver {path_end} {
+  set pin [sta::sta_to_db_pin [$path_end pin]]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  set clock [[$pin getInst] findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # each cell's flavour as routed, so that the list at the end holds the cells that end on another master
 foreach inst [[ord::get_db_block] getInsts] {
   set ::vt_original([$inst getName]) [[$inst getMaster] getName]
@@ -166,13 +190,15 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   # hold at each of VT_ECO_HOLD_CORNERS: one slower cell a path, the one with the most setup to spare
   set paths {}
+  set capture_drivers {}
   foreach corner $hold_corners {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 \
         -slack_max $target] {
       lappend paths [path_cells $path_end 1]
+      lappend capture_drivers [capture_clock_driver $path_end]
     }
   }
-  foreach cells $paths {
+  foreach cells $paths capture $capture_drivers {
     set best ""
     set best_setup 0
     foreach cell $cells {
@@ -188,6 +214,8 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     if {$best ne ""} {
       lappend planned [list $best -1]
+    } elseif {$hold_clock && $capture ne ""} {
+      lappend planned [list $capture 1]
     }
   }
   foreach entry [lsort -unique $planned] {

@@ -105,3 +105,5 @@ export VT_ECO_MAX_SLEW = 315
 # Paths under 6 ps of slack are worked on: after swaps to +1.97 ps of hold at FF, sign-off's extraction read -1.5 ps
 # at out_ready to u_out_port.out_valid (top sign-off run 6).
 export VT_ECO_TARGET = 6
+# a hold miss with no data cell left to slow takes the capturing register's clock buffer one flavour faster
+export VT_ECO_HOLD_CLOCK = 1
