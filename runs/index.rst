@@ -471,6 +471,39 @@ does not give them.
      -
      - 11,448.9 (macros incl.)
      - tenth_pass.rst
+   * - ``release-1.2``
+     - both
+     - ``1f9f807``
+     - make signoff from an empty build folder, stopped after the lane's Vt ECO (port skew 56.1 ps by the ECO's reading)
+     - +4.8 (lane ECO, SS)
+     -
+     - -0.57 (lane ECO, SS)
+     - 0
+     - 0 (lane router)
+     - 11,449 (lane at global route, macros incl.)
+     - eleventh_pass.rst
+   * - ``lane-route-9``
+     - lane
+     - ``547bc16``
+     - release-1.2's router output, Vt ECO again, GDS, views, whole sign-off (run 13, PASS)
+     - +4.8 (sign-off, SS)
+     -
+     - +2.4 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 8,558 (sign-off's cell area)
+     - eleventh_pass.rst
+   * - ``top-route-12``
+     - top
+     - ``547bc16``; ECO again at ``bdd57cb``
+     - GDS on lane-route-9's views, whole sign-off (run 11, FAIL: hold -1.8 ps; run 12 after the ECO of bdd57cb, FAIL: hold -0.18 ps)
+     - +17.2 (sign-off run 11, SS)
+     -
+     - -1.8 (run 11), -0.18 psFIG (run 12), FF
+     - 0
+     - 0 (router)
+     - 4,574 (sign-off's cell area, run 11)
+     - eleventh_pass.rst
    * - ``ci-trial-7``
      - both
      - ``3026334``
@@ -581,6 +614,10 @@ does not give them.
      -
      -
      - lane_place.rst
+
+``ci-trial-22`` ran .ci/run on a clean clone of ``547bc16`` with an empty HOME,
+at low priority beside ``top-route-12``'s detailed routing: 11 steps passed and
+none failed in 21 minutes.
 
 ``ci-trial-19`` ran .ci/run on a clean clone of ``7221ca6`` with an empty HOME:
 11 steps passed and none failed in 16 minutes. ``ci-trial-20`` ran it on

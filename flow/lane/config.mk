@@ -91,6 +91,7 @@ export ECO_ROUTE_ALL = 1
 # this reading gave a mean of 368.9 ps (sign-off: 369.0 ps) and u_control.port_word[34] 60.3 ps early; eight swaps
 # left 42.4 ps, with the mean at 369.2 ps and setup and hold unchanged.
 export VT_ECO_PORT_SKEW = 44
-# hold read at both corners: on release 1.2's router output a scan path between two gated branches missed hold by
-# 0.57 ps at the slow corner, which sign-off judges too, while the fast corner passed
+# hold read at both corners, since sign-off judges both: on release 1.2's router output this stage read a scan path
+# between two gated branches 0.57 ps short of hold at the slow corner and none at the fast (sign-off, which extracts
+# each corner apart, read +20.2 ps at SS after the one swap that followed, lane sign-off run 13)
 export VT_ECO_HOLD_CORNERS = slow fast
