@@ -154,10 +154,11 @@ The own checks of that ``make signoff`` (``lane-route-9`` and run 11's top):
 scan shift, four-state and SLVT share pass at both levels (SLVT 9.15% of the
 lane's 49,903 cells, 6.36% of the top's 30,440), and the floorplan check
 passes at both, the lane's utilisation at 51.7% against 52%. Flat timing
-(scripts/flat_timing.py) reads setup +4.8 ps at SS in func mode and hold
--1.8 ps at FF, the figure of top sign-off run 11. The shift mode, the drop sum
-and the own checks of run 12's top were still running when this record was
-written, and are not reported here.
+(scripts/flat_timing.py) fails on hold: setup at SS +4.8 ps in func mode and
++532.3 ps in shift mode, hold at FF -1.8 ps in both, the figure of top sign-off
+run 11. The drop sum passes (0.292 + 2.105 = 2.397%). ``make signoff`` ended
+with status 2. The own checks of run 12's top were stopped before they ended,
+and are not reported here.
 
 Cause of the remaining miss
 ---------------------------

@@ -615,6 +615,9 @@ does not give them.
      -
      - lane_place.rst
 
+``ci-trial-23`` ran .ci/run on a clean clone of ``03a0457`` with an empty HOME
+on an otherwise quiet machine: 11 steps passed and none failed in 16 minutes.
+
 ``ci-trial-22`` ran .ci/run on a clean clone of ``547bc16`` with an empty HOME,
 at low priority beside ``top-route-12``'s detailed routing: 11 steps passed and
 none failed in 21 minutes.
