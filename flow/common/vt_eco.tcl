@@ -14,8 +14,16 @@
 # which on the lane lost the router's minimum-area patches; this one needs no routing.
 utl::set_metrics_stage "vteco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+# The design is read without the flow's written constraints (5_route.sdc): the level's own constraints are read below,
+# on the routed wires' parasitics, so that each port budget counts from the register that is nearest the mean clock
+# arrival of this layout (at_mean_arrival of the sign-off SDC helper). 5_route.sdc keeps the reference register chosen
+# when the tree was built: at the top of bdd57cb, u_reorder.g_lane[1].g_entry[0].value[42], where top sign-off run 12
+# chose u_reorder.g_lane[6].g_entry[1].value[58] at FF. This stage then read out_ready to u_out_port.skid_valid at
+# +2.25 ps of hold at the fast corner and sign-off at -0.18 ps. The helper refuses to replace a delay that has a
+# reference register, so the written constraints can't be read first.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PROJECT_FLOW)/common/set_rc.tcl
 
 set margin [expr {[info exists ::env(VT_ECO_MARGIN)] ? $::env(VT_ECO_MARGIN) : 5.0}]
@@ -33,6 +41,26 @@ foreach corner $::env(CORNERS) {
 }
 set slow [lindex $::env(CORNERS) 0]
 set fast [lindex $::env(CORNERS) end]
+# the level's constraints, with the tree built, and the parasitics read again, since the timer takes an output's load
+# set after the parasitics wrongly until they are read again ('signoff help timing')
+set ::clock_tree_built 1
+read_sdc $::env(BIPRED_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+# With both corners loaded, at_mean_arrival takes the register nearest the mean at every corner, while sign-off, one
+# corner a session, takes the nearest at its corner: the offsets printed here bound the difference.
+foreach entry [array names ::clock_arrival::chosen] {
+  lassign [split $entry ,] clock_name label
+  lassign [::clock_arrival::measure $clock_name] - - means
+  set rising [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($entry) vertices] 0] rise 1]
+  set offsets {}
+  dict for {corner time} [dict get $rising $clock_name] {
+    lappend offsets [format "%s %+.2f ps" $corner [expr {($time - [dict get $means $corner]) * 1e12}]]
+  }
+  puts "vt_eco: port budgets of $clock_name count from $label, off the mean by [join $offsets {, }]"
+}
 set hold_corners $fast
 if {[info exists ::env(VT_ECO_HOLD_CORNERS)]} {
   set hold_corners $::env(VT_ECO_HOLD_CORNERS)
