@@ -499,11 +499,33 @@ does not give them.
      - GDS on lane-route-9's views, whole sign-off (run 11, FAIL: hold -1.8 ps; run 12 after the ECO of bdd57cb, FAIL: hold -0.18 ps)
      - +17.2 (sign-off run 11, SS)
      -
-     - -1.8 (run 11), -0.18 psFIG (run 12), FF
+     - -1.8 (run 11), -0.18 (run 12), FF
      - 0
      - 0 (router)
      - 4,574 (sign-off's cell area, run 11)
      - eleventh_pass.rst
+   * - ``top-route-13``
+     - top
+     - ``524a621`` (ECO); signed off at ``2eb9327``
+     - top-route-12's router output, Vt ECO with the level's constraints, GDS, whole sign-off (run 13, PASS, 29 passed)
+     - +12.2 (sign-off, SS)
+     -
+     - +1.7 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 4,574 (sign-off's cell area)
+     - twelfth_pass.rst
+   * - ``ci-trial-24``
+     - both
+     - ``2eb9327``
+     - CI on a clean clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - index.rst
    * - ``ci-trial-7``
      - both
      - ``3026334``
@@ -614,6 +636,10 @@ does not give them.
      -
      -
      - lane_place.rst
+
+``ci-trial-24`` ran .ci/run on a clean clone of ``2eb9327`` with an empty HOME,
+at low priority beside release 1.3's lane placement and a top sign-off run: 11
+steps passed and none failed in 16 minutes.
 
 ``ci-trial-23`` ran .ci/run on a clean clone of ``03a0457`` with an empty HOME
 on an otherwise quiet machine: 11 steps passed and none failed in 16 minutes.
