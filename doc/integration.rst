@@ -118,12 +118,12 @@ over 0.5 ps or a missing figure.
 ===========================  =====================  ===============================================================
 view                         make target            last built and read back
 ===========================  =====================  ===============================================================
-lane database, GDS, netlist  ``make handoff-lane``  ``release-1.1`` (``6e7696f``), read back: 12 of 12 within 0.5 ps
-lane SPEF, SDC               ``make handoff-lane``  ``release-1.1`` (``6e7696f``), read back: 12 of 12 within 0.5 ps
-lane LEF, Liberty            ``make lane-views``    ``release-1.1`` (``6e7696f``), Liberty read back with the top
-top database, GDS, netlist   ``make handoff-top``   ``release-1.1`` (``6e7696f``), read back: 12 of 12 within 0.5 ps
-top SPEF, SDC                ``make handoff-top``   ``release-1.1`` (``6e7696f``), read back: 12 of 12 within 0.5 ps
-top LEF, Liberty             ``make top-views``     ``release-1.1`` (``6e7696f``), built and not read back
+lane database, GDS, netlist  ``make handoff-lane``  ``release-1.3`` (``2eb9327``), read back: 12 of 12 within 0.5 ps
+lane SPEF, SDC               ``make handoff-lane``  ``release-1.3`` (``2eb9327``), read back: 12 of 12 within 0.5 ps
+lane LEF, Liberty            ``make lane-views``    ``release-1.3`` (``2eb9327``), Liberty read back with the top
+top database, GDS, netlist   ``make handoff-top``   ``release-1.3`` (``2eb9327``), read back: 12 of 12 within 0.5 ps
+top SPEF, SDC                ``make handoff-top``   ``release-1.3`` (``2eb9327``), read back: 12 of 12 within 0.5 ps
+top LEF, Liberty             ``make top-views``     ``release-1.3`` (``2eb9327``), built and not read back
 ===========================  =====================  ===============================================================
 
 Outlines and pins

@@ -471,6 +471,17 @@ does not give them.
      -
      - 11,448.9 (macros incl.)
      - tenth_pass.rst
+   * - ``release-1.3``
+     - both
+     - ``2eb9327``
+     - make signoff and make handoff from an empty build folder: lane sign-off run 14 PASS (28), top sign-off run 14 PASS (29), own checks 0 failed, views 12 of 12 at each level
+     - +4.8 (lane), +12.2 (top), sign-off, SS
+     -
+     - +2.4 (lane), +1.7 (top), sign-off, FF
+     - 0
+     - 0 (routers, drc)
+     - 8,558 (lane), 4,574 (top), sign-off's cell area
+     - release_1_3.rst
    * - ``release-1.2``
      - both
      - ``1f9f807``

@@ -98,10 +98,7 @@ The other own checks were not run on this clone; release 1.3 runs them all.
 Release 1.3
 -----------
 
-A fresh clone of ``2eb9327`` with an empty build folder under /var/cache runs
-``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` and then ``make handoff
-THREADS=10``, from 16:02. A first start at ``524a621`` was stopped after 17
-minutes, in the lane's synthesis, since that commit still held the pending row
-that sign-off would have failed on. The lane's router output (5_3_fillcell.odb)
-and its finished DEF are bit for bit those of ``lane-route-9``, and its Vt ECO
-made the same 12 swaps; the lane was finished at 18:02.
+Release 1.3 (release_1_3.rst) ran from a fresh clone of ``2eb9327`` with an
+empty build folder: both levels end SIGNOFF PASS, every own check passes, and
+``make handoff`` reads each level's views back within 0.5 ps. Its routers'
+outputs and finished layouts repeat ``lane-route-9`` and ``top-route-13`` (the lane's router output bit for bit, both finished DEFs).
