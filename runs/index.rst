@@ -526,6 +526,17 @@ does not give them.
      - 0 (router)
      - 4,574 (sign-off's cell area)
      - twelfth_pass.rst
+   * - ``ci-trial-25``
+     - both
+     - ``3302e3e``
+     - CI on a clean clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - index.rst
    * - ``ci-trial-24``
      - both
      - ``2eb9327``
@@ -647,6 +658,10 @@ does not give them.
      -
      -
      - lane_place.rst
+
+``ci-trial-25`` ran .ci/run on a clean clone of ``3302e3e`` (release 1.3's
+records) with an empty HOME, on an otherwise quiet machine: 11 steps passed and
+none failed in 16 minutes.
 
 ``ci-trial-24`` ran .ci/run on a clean clone of ``2eb9327`` with an empty HOME,
 at low priority beside release 1.3's lane placement and a top sign-off run: 11
