@@ -661,7 +661,7 @@ does not give them.
 
 ``ci-trial-25`` ran .ci/run on a clean clone of ``3302e3e`` (release 1.3's
 records) with an empty HOME, on an otherwise quiet machine: 11 steps passed and
-none failed in 16 minutes.
+none failed in 15 minutes.
 
 ``ci-trial-24`` ran .ci/run on a clean clone of ``2eb9327`` with an empty HOME,
 at low priority beside release 1.3's lane placement and a top sign-off run: 11
