@@ -306,8 +306,9 @@ relation to either clock, because each level synchronises both in
 ``reset_sync``, which has two flip-flops with asynchronous reset followed by two
 plain flip-flops. Every other register resets synchronously, so each clock must run
 while its reset is asserted. With ``rst_n`` low from cycle c to cycle c+len-1,
-the internal reset is 1 in cycles c+2 to c+len+3, and ``desc_ready``,
-``ref_ready`` and ``out_valid`` are 0 from cycle c+3 to c+len+4 at least. Every
+the internal reset is 1 in cycles c+2 to c+len+3, ``desc_ready`` and
+``ref_ready`` are 0 from cycle c+2, and ``out_valid`` from cycle c+3, to
+c+len+4 at least. Every
 clock gate is open while its domain is in reset, so no register behind it keeps
 its state.
 

@@ -359,8 +359,9 @@ asynchronously, and every register that they reset sees them through two further
 flip-flops in its own clock, so that assertion and release both reach it on a
 clock edge. With ``rst_n`` low from cycle c to cycle c+len-1, the internal reset
 is 1 in cycles c+2 to c+len+3, so registers are cleared at the end of cycle c+2,
-and the first cycle that runs normally is c+len+4. ``desc_ready``, ``ref_ready``
-and ``out_valid`` are 0 from cycle c+3 to c+len+4 at least.
+and the first cycle that runs normally is c+len+4. ``desc_ready`` and
+``ref_ready`` are 0 from cycle c+2, and ``out_valid`` from cycle c+3, to c+len+4
+at least.
 
 .. list-table::
    :header-rows: 1

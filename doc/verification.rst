@@ -45,7 +45,10 @@ Runs
      - lane hold and the cycle count under stalls
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, with the output held back and credits
-       outstanding, then traffic with a transfer in the first cycle allowed
+       outstanding, then traffic with a transfer in the first cycle allowed;
+       then a second core reset into which both links go on driving for four
+       cycles, from two cycles before a cycle in which each link would transfer,
+       so that each offers a transfer in cycle c+2, then traffic
      - R6
    * - ``ring_core_reset``
      - ring reads and writes before, during and across a core reset,
@@ -110,10 +113,12 @@ cycle n.
      - cycle, length
      - ``out_ready`` is 0 for ``length`` cycles from ``cycle``; it is 1 otherwise
    * - ``R``
-     - cycle, length
-     - ``rst_n`` is 0 for ``length`` cycles from ``cycle``. From ``cycle`` on, the
-       links drop the records before the next ``P`` record that were not yet
-       transferred, and the records after it start as the ``D`` row says.
+     - cycle, length, hold (optional, 0 if absent)
+     - ``rst_n`` is 0 for ``length`` cycles from ``cycle``. The links go on
+       driving for ``hold`` cycles from ``cycle``, at most ``length``; from
+       cycle ``cycle`` + ``hold`` on they drop the records before the next ``P``
+       record that were not yet transferred, and the records after it start as
+       the ``D`` row says.
    * - ``P``
      -
      - phase boundary for the ``R`` record before it
@@ -142,8 +147,8 @@ cycle n.
 The bench compares every ``O`` record in order of its cycle, and fails on a row,
 tag or cycle that differs, on a row that is missing, and on a row that the case
 does not expect. It computes every sub-block's cycle count from what it saw and
-compares it with the ``K`` record. It checks that ``desc_ready``, ``ref_ready``
-and ``out_valid`` are 0 from cycle c+3 to c+len+4 of every core reset, that no control output is
+compares it with the ``K`` record. It checks that ``desc_ready`` and ``ref_ready``
+are 0 from cycle c+2, and ``out_valid`` from cycle c+3, to c+len+4 of every core reset, that no control output is
 unknown after the first reset, and every ``Q`` frame byte for byte.
 
 The workload run also computes, from the rows it saw, the samples transferred per

@@ -252,6 +252,11 @@ class ResetSync:
     def reset(self):
         return self.retime[1] == 0
 
+    # the reset one cycle ahead, which clears the port ready registers
+    @property
+    def ahead(self):
+        return self.retime[0] == 0
+
     def clock(self, reset_n):
         if reset_n:
             self.retime = (self.hold[1], self.retime[0])
@@ -1293,10 +1298,11 @@ class Bipred:
 
     def clock(self, cycle, desc_data, ref_burst, out_ready, reset_n, ring_reset_n):
         core_reset = self.resets.core.reset
+        core_ahead = self.resets.core.ahead
         crossing_reset = self.resets.crossing.reset
-        desc_ready = int(self.desc_in.ready and not core_reset)
-        ref_ready = int(self.burst_in.ready and not core_reset)
-        out_valid = int(self.out_port.row is not None and not core_reset)
+        desc_ready = self.desc_in.ready
+        ref_ready = self.burst_in.ready
+        out_valid = int(self.out_port.row is not None)
         desc_transfer = desc_data is not None and desc_ready
         ref_transfer = ref_burst is not None and ref_ready
         row = self.out_port.row if out_valid and out_ready else None
@@ -1360,6 +1366,9 @@ class Bipred:
                 unit.reset()
             else:
                 unit.update()
+        if core_ahead:
+            self.desc_in.ready = 0
+            self.burst_in.ready = 0
         for lane in self.lanes:
             lane.update()
         self.ring_node.clock_update()
@@ -1407,6 +1416,8 @@ class Stimulus:
     stalls: list = dataclasses.field(default_factory=list)
     ring_resets: list = dataclasses.field(default_factory=list)
     frames: list = dataclasses.field(default_factory=list)
+    # cycles from each core reset's start for which both links go on driving; none given is 0 for every reset
+    holds: list = dataclasses.field(default_factory=list)
 
 
 class LinkDriver:
@@ -1468,7 +1479,10 @@ def simulate(stimulus, reading=None, limit=60000, quiet_cycles=300, probes=None)
     descriptors = LinkDriver([[(gap, raw) for gap, raw in phase.descriptors] for phase in stimulus.phases])
     bursts = LinkDriver([list(phase.bursts) for phase in stimulus.phases])
     assert len(stimulus.resets) == len(stimulus.phases) - 1
-    assertions = {cycle: index + 1 for index, (cycle, length) in enumerate(stimulus.resets)}
+    holds = stimulus.holds or [0] * len(stimulus.resets)
+    assert len(holds) == len(stimulus.resets)
+    assert all(0 <= hold <= length for hold, (_, length) in zip(holds, stimulus.resets))
+    stops = {cycle + hold: index + 1 for index, ((cycle, length), hold) in enumerate(zip(stimulus.resets, holds))}
     releases = {cycle + length: index + 1 for index, (cycle, length) in enumerate(stimulus.resets)}
     stalled = set()
     for cycle, length in stimulus.stalls:
@@ -1502,7 +1516,7 @@ def simulate(stimulus, reading=None, limit=60000, quiet_cycles=300, probes=None)
     while end_cycle is None:
         if clock_time * 10 < ring_index * 100 + 35:
             cycle = clock_time - 22
-            if cycle in assertions:
+            if cycle in stops:
                 for link, driver in (('desc', descriptors), ('ref', bursts)):
                     if driver.present(cycle) is not None or driver.present(cycle + 1) is not None:
                         ambiguities.append((cycle, link))

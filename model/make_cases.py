@@ -35,6 +35,10 @@ STEADY_MARGIN = 80
 POWER_UP_RING_CYCLES = 4
 POWER_UP_MARGIN = 30
 POWER_UP_BLOCKS = 16
+# offer_reset: pause before the descriptors that meet the reset, reset length, and cycles that the links drive into it
+OFFER_PAUSE = 30
+OFFER_RESET = 6
+OFFER_HOLD = 4
 
 # points that the specification leaves open; a run whose outcome changes under any of them is rejected
 OPEN_READINGS = (
@@ -58,6 +62,7 @@ class Case:
         self.random = random.Random(seed)
         self.phases = [model.Phase()]
         self.resets = []
+        self.holds = []
         self.stalls = []
         self.ring_resets = []
         self.frames = []
@@ -182,8 +187,10 @@ class Case:
                 return ring_cycle
             ring_cycle += 1
 
-    def core_reset(self, cycle, length):
+    # hold: cycles from the reset's start for which both links go on driving the phase that the reset cuts
+    def core_reset(self, cycle, length, hold=0):
         self.resets.append((cycle, length))
+        self.holds.append(hold)
         self.phases.append(model.Phase())
 
     def stall(self, cycle, length):
@@ -209,7 +216,7 @@ class Case:
         self.frames.append((ring_cycle, (0xC0 | hop, address, data, 0, 0, 0, 0, 0)))
 
     def stimulus(self):
-        return model.Stimulus(self.phases, self.resets, self.stalls, self.ring_resets, sorted(self.frames))
+        return model.Stimulus(self.phases, self.resets, self.stalls, self.ring_resets, sorted(self.frames), self.holds)
 
 
 # expected records
@@ -311,7 +318,8 @@ def write_case(case, result, records):
     for phase, records_of_phase in enumerate(case.phases):
         if phase > 0:
             cycle, length = case.resets[phase - 1]
-            lines.append(f'R {cycle} {length}')
+            hold = case.holds[phase - 1]
+            lines.append(f'R {cycle} {length}' + (f' {hold}' if hold else ''))
             lines.append('P')
         ordered = []
         for index, (gap, raw) in enumerate(records_of_phase.descriptors):
@@ -588,7 +596,36 @@ def core_reset():
     model.simulate(case.stimulus(), probes={reset_cycle + 1: inspect})
     assert observed['credits'] < model.WRITE_BUFFER_BURSTS and observed['lane_credits'] == 0 and observed['held'], \
         f'core_reset: reset does not meet held output and outstanding credits {observed}'
+
+    # once the unit is idle, a second reset into which both links go on driving
+    case.resume(case.probe().end_cycle + QUIET_MARGIN)
+    offer_reset(case)
     return case
+
+
+# Both links go on driving through the first cycles of a core reset. The reset starts two cycles before a cycle in
+# which, without it, both links would complete a transfer, so that each link offers a transfer in the internal
+# reset's first cycle, c+2, and the bench sees whether it is accepted. A phase of eight sub-blocks follows it.
+def offer_reset(case):
+    phase = len(case.phases) - 1
+    for index in range(12):
+        case.add((0, 0, 1, 0, 1, 0)[index % 6], desc_gap=OFFER_PAUSE if index == 6 else 1, burst_gap=1)
+    probe = case.probe()
+    descriptors = set(probe.descriptor_cycles[phase])
+    bursts = set(probe.burst_cycles[phase])
+    start = min(descriptors)
+    offered = [cycle for cycle in sorted(descriptors & bursts)
+               if cycle > start + OFFER_PAUSE and {cycle - 1, cycle - 2} <= descriptors & bursts]
+    assert offered, f'{case.name}: no cycle with both links transferring in three cycles running'
+    reset_cycle = offered[0] - 2
+    case.core_reset(reset_cycle, OFFER_RESET, hold=OFFER_HOLD)
+    for index in range(8):
+        first = index == 0
+        case.add((0, 1, 0, 0)[index % 4], desc_gap=0 if first else 1, burst_gap=0 if first else 1)
+    result = case.probe()
+    for link, cycles in (('descriptor', result.descriptor_cycles[phase]), ('burst', result.burst_cycles[phase])):
+        taken = [cycle for cycle in cycles if cycle is not None and cycle >= reset_cycle]
+        assert taken == [reset_cycle, reset_cycle + 1], f'{case.name}: {link} transfers {taken} from the reset'
 
 
 def ring_core_reset():

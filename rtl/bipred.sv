@@ -26,6 +26,8 @@ module bipred
 );
 
   logic core_reset;
+  logic core_retime1_n;
+  logic core_reset_ahead;
   logic crossing_reset;
   logic ring_reset;
   logic test_enable;
@@ -87,20 +89,29 @@ module bipred
   reset_sync u_core_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .reset(core_reset)
+    .reset(core_reset),
+    .retime1_n(core_retime1_n)
   );
 
+  // only the port ready registers use a synchroniser's first plain stage, the core's
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_crossing_reset_sync (
     .clk(clk),
     .rst_n(ring_rst_n),
-    .reset(crossing_reset)
+    .reset(crossing_reset),
+    .retime1_n()
   );
 
   reset_sync u_ring_reset_sync (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
-    .reset(ring_reset)
+    .reset(ring_reset),
+    .retime1_n()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // the core reset one cycle ahead
+  assign core_reset_ahead = !core_retime1_n;
 
   assign test_enable = scan_en || test_mode;
 
@@ -152,6 +163,7 @@ module bipred
   desc_in u_desc_in (
     .clk(clk),
     .core_reset(core_reset),
+    .core_reset_ahead(core_reset_ahead),
     .test_enable(test_enable),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
@@ -167,6 +179,7 @@ module bipred
   burst_in u_burst_in (
     .clk(clk),
     .core_reset(core_reset),
+    .core_reset_ahead(core_reset_ahead),
     .test_enable(test_enable),
     .ref_valid(ref_valid),
     .ref_ready(ref_ready),

@@ -98,23 +98,29 @@ module bipred_lane (
   logic [9:0]             sample;
 
   // resets and test
+  // a synchroniser's first plain stage serves only the top's port ready registers
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_core_reset (
     .clk(clk),
     .rst_n(rst_n),
-    .reset(core_reset)
+    .reset(core_reset),
+    .retime1_n()
   );
 
   reset_sync u_crossing_reset (
     .clk(clk),
     .rst_n(ring_rst_n),
-    .reset(crossing_reset)
+    .reset(crossing_reset),
+    .retime1_n()
   );
 
   reset_sync u_ring_reset (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
-    .reset(ring_reset)
+    .reset(ring_reset),
+    .retime1_n()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign test_enable = scan_en | test_mode;
   assign advance = !hold;

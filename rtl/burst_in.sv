@@ -1,6 +1,7 @@
 module burst_in (
   input  logic         clk,
   input  logic         core_reset,
+  input  logic         core_reset_ahead,
   input  logic         test_enable,
   input  logic         ref_valid,
   output logic         ref_ready,
@@ -144,9 +145,16 @@ module burst_in (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       fill <= 3'd0;
-      ref_ready <= 1'b0;
     end else begin
       fill <= pop ? pop_filled : hold_filled;
+    end
+  end
+
+  // the ready falls a cycle ahead of the core reset, so that no transfer completes while the buffer is in reset
+  always_ff @(posedge clk) begin
+    if (core_reset || core_reset_ahead) begin
+      ref_ready <= 1'b0;
+    end else begin
       ref_ready <= transfer ? busy_ready : idle_ready;
     end
   end

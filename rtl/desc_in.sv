@@ -3,6 +3,7 @@ module desc_in
 (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              core_reset_ahead,
   input  logic              test_enable,
   input  logic              desc_valid,
   output logic              desc_ready,
@@ -180,9 +181,16 @@ module desc_in
   always_ff @(posedge clk) begin
     if (core_reset) begin
       fill <= 4'd0;
-      desc_ready <= 1'b0;
     end else begin
       fill <= pop ? pop_filled : hold_filled;
+    end
+  end
+
+  // the ready falls a cycle ahead of the core reset, so that no transfer completes while the queue is in reset
+  always_ff @(posedge clk) begin
+    if (core_reset || core_reset_ahead) begin
+      desc_ready <= 1'b0;
+    end else begin
       desc_ready <= pop ? !pop_held : !hold_held;
     end
   end

@@ -82,6 +82,7 @@ module bipred_tb;
   bit output_stalled[];
   int reset_cycle[$];
   int reset_length[$];
+  int reset_hold[$];
   int ring_reset_cycle[$];
   int ring_reset_length[$];
   int sent_frame_cycle[$];
@@ -184,6 +185,7 @@ module bipred_tb;
     int phase;
     int cycle;
     int length;
+    int hold;
     int gap;
     int select;
     int last;
@@ -243,13 +245,19 @@ module bipred_tb;
           stall_length.push_back(length);
         end
         "R": begin
-          count = $sscanf(fields, "%d %d", cycle, length);
-          if (count != 2 || cycle < 0 || length < 1)
-            fail($sformatf("case file line %0d: R needs a cycle and a length", number));
+          // an optional third field counts the cycles from the reset's start for which both links go on driving
+          count = $sscanf(fields, "%d %d %d", cycle, length, hold);
+          if (count != 3) begin
+            count = $sscanf(fields, "%d %d", cycle, length);
+            hold = 0;
+          end
+          if (count < 2 || cycle < 0 || length < 1 || hold < 0 || hold > length)
+            fail($sformatf("case file line %0d: R needs a cycle, a length and at most a hold up to the length", number));
           if (reset_cycle.size() > 0 && cycle < reset_cycle[$] + reset_length[$])
             fail($sformatf("case file line %0d: R starts before the previous reset ends", number));
           reset_cycle.push_back(cycle);
           reset_length.push_back(length);
+          reset_hold.push_back(hold);
         end
         "P": begin
           if (reset_cycle.size() <= phase)
@@ -332,12 +340,22 @@ module bipred_tb;
     return 0;
   endfunction
 
-  // ready and valid outputs low from c+3 to c+len+4
-  function automatic bit ports_quiet(input int cycle);
+  // the links drive nothing before the power-up release, nor while rst_n is low once a reset's hold has passed
+  function automatic bit links_stopped(input int cycle);
+    if (cycle < POWER_UP_RELEASE_CYCLE)
+      return 1;
+    foreach (reset_cycle[index])
+      if (cycle >= reset_cycle[index] + reset_hold[index] && cycle < reset_cycle[index] + reset_length[index])
+        return 1;
+    return 0;
+  endfunction
+
+  // desc_ready and ref_ready low from c+2, and out_valid from c+3 (first), to c+len+4
+  function automatic bit ports_quiet(input int cycle, input int first);
     if (cycle >= FIRST_CHECKED_CYCLE && cycle <= POWER_UP_RELEASE_CYCLE + 4)
       return 1;
     foreach (reset_cycle[index])
-      if (cycle >= reset_cycle[index] + 3 && cycle <= reset_cycle[index] + reset_length[index] + 4)
+      if (cycle >= reset_cycle[index] + first && cycle <= reset_cycle[index] + reset_length[index] + 4)
         return 1;
     return 0;
   endfunction
@@ -364,7 +382,7 @@ module bipred_tb;
   task automatic drive_cycle(input int cycle);
     rst_n = !in_core_reset(cycle);
     foreach (reset_cycle[index]) begin
-      if (cycle == reset_cycle[index])
+      if (cycle == reset_cycle[index] + reset_hold[index])
         start_reset(index);
       // sub-blocks in flight are lost
       if (cycle == reset_cycle[index] + reset_length[index]) begin
@@ -379,7 +397,7 @@ module bipred_tb;
       out_ready = !output_stalled[cycle];
 
     if (desc_next < desc_gap.size() && desc_phase[desc_next] == desc_active_phase &&
-        cycle >= desc_base + desc_gap[desc_next] && !in_core_reset(cycle)) begin
+        cycle >= desc_base + desc_gap[desc_next] && !links_stopped(cycle)) begin
       desc_valid = 1;
       desc_data = desc_word[desc_next];
     end else begin
@@ -388,7 +406,7 @@ module bipred_tb;
     end
 
     if (burst_next < burst_gap.size() && burst_phase[burst_next] == burst_active_phase &&
-        cycle >= burst_base + burst_gap[burst_next] && !in_core_reset(cycle)) begin
+        cycle >= burst_base + burst_gap[burst_next] && !links_stopped(cycle)) begin
       ref_valid = 1;
       ref_sel = burst_sel[burst_next];
       ref_last = burst_last[burst_next];
@@ -434,11 +452,13 @@ module bipred_tb;
     if ($isunknown({desc_ready, ref_ready, out_valid}))
       fail($sformatf("cycle %0d: unknown control output, desc_ready %b ref_ready %b out_valid %b", cycle, desc_ready, ref_ready, out_valid));
 
-    if (ports_quiet(cycle) && (desc_ready || ref_ready || out_valid))
-      fail($sformatf("cycle %0d: core in reset, expected desc_ready 0 ref_ready 0 out_valid 0, seen %b %b %b", cycle, desc_ready, ref_ready, out_valid));
+    if (ports_quiet(cycle, 2) && (desc_ready || ref_ready))
+      fail($sformatf("cycle %0d: core in reset, expected desc_ready 0 ref_ready 0, seen %b %b", cycle, desc_ready, ref_ready));
+    if (ports_quiet(cycle, 3) && out_valid)
+      fail($sformatf("cycle %0d: core in reset, expected out_valid 0, seen 1", cycle));
 
     // held row
-    if (output_was_held && !ports_quiet(cycle) && (!out_valid || out_tag !== held_tag || out_data !== held_data))
+    if (output_was_held && !ports_quiet(cycle, 3) && (!out_valid || out_tag !== held_tag || out_data !== held_data))
       fail($sformatf("cycle %0d: row tag 0x%04h data 0x%020h was not held, seen out_valid %b tag 0x%04h data 0x%020h",
                      cycle, held_tag, held_data, out_valid, out_tag, out_data));
     output_was_held = out_valid && !out_ready;
