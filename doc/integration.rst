@@ -238,8 +238,9 @@ sign-off netlist and SPEF and the top's constraints of each mode.
 Clocks
 ------
 
-``clk`` and ``ring_clk`` are asynchronous. Both enter at the south edge and run
-up the centre channel, which has no rows. flow/top/pre_cts.tcl places a buffer
+``clk`` and ``ring_clk`` are asynchronous. ``ring_clk`` may stop between
+frames. ``clk`` must run at 200 MHz or more while a frame is on the ring. Both
+enter at the south edge and run up the centre channel, which has no rows. flow/top/pre_cts.tcl places a buffer
 (``clock_root_clk``, ``clock_root_ring_clk``) in the middle row of the spine
 above each clock port and moves the port's loads onto it, so the top's trees
 start at the spine's centre. Each lane's trees start at its clock pins. The
@@ -481,9 +482,8 @@ DRC and LVS take the macro as a black box of its LEF pins.
 What was not run
 ----------------
 
-Neither level is signed off. Lane sign-off run 9 on ``lane-route-7`` and top
-sign-off run 7 on ``top-route-7`` end ``SIGNOFF FAIL``, and each miss stands
-in signoff/pending with its figure.
+Release 1.3 (``2eb9327``) is signed off at both levels: lane sign-off run 14
+and top sign-off run 14 end ``SIGNOFF PASS``, and signoff/pending holds no row.
 
 The kit has no LVS deck. Sign-off's ``lvs`` holds each cell's layout to its
 library's and traces the GDS's metal and vias to every pin, supplies included,

@@ -215,7 +215,8 @@ A frame is eight bytes on consecutive cycles:
 The hop count names the node: 0 is the top, 1 to 8 are lanes 0 to 7. A node
 that receives an unserved header with a hop of 0 serves the frame. A node that
 receives an unserved header with a hop above 0 passes it on with the hop one
-lower. A frame that comes back with bit 5 at 0 named no node. The master leaves
+lower. A served header passes the later nodes unchanged, so it returns with hop
+0. A frame that comes back with bit 5 at 0 named no node. The master leaves
 at least eight idle bytes between frames.
 
 A node is in step when it knows where frames start. In step, an idle node takes
@@ -263,7 +264,9 @@ Top registers
      - bit 0 ``desc_error``, bit 1 ``burst_error``, bits 7:2 read 0
 
 Other addresses read 0x00 and ignore writes. ``lane_mask`` is set to 0xFF only
-when ``rst_n`` and ``ring_rst_n`` are asserted together (power-up). A core reset
+when ``rst_n`` and ``ring_rst_n`` are asserted together (power-up). They count
+as asserted together when both are low at once, or when one is asserted before
+the second rising edge of ``clk`` after the other's release. A core reset
 alone and a ring reset alone leave it unchanged. A write to ``lane_mask`` stops
 or starts new dispatch to a lane from the cycle after the write; sub-blocks
 already dispatched finish. When the core sets a ``status`` bit in the cycle in
@@ -283,7 +286,7 @@ Lane registers
      - ``lane_status``
      - read
      - bits 2:0 occupied slots, bit 3 output held, bit 4 horizontal pass busy,
-       bit 5 vertical pass busy, bits 7:6 read 0
+       bit 5 vertical pass under way (V to V+127), bits 7:6 read 0
    * - 0x01
      - ``lane_count``
      - read
