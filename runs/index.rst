@@ -526,6 +526,17 @@ does not give them.
      - 0 (router)
      - 4,574 (sign-off's cell area)
      - twelfth_pass.rst
+   * - ``ci-trial-26``
+     - both
+     - ``06387b3``
+     - CI on a clean clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - index.rst
    * - ``ci-trial-25``
      - both
      - ``3302e3e``
@@ -658,6 +669,11 @@ does not give them.
      -
      -
      - lane_place.rst
+
+``ci-trial-26`` ran .ci/run on a clean clone of ``06387b3`` (the core reset's
+ready repair and its bench case) with an empty HOME, at low priority beside the
+lane's clock tree, global routing and first detailed routing at 10 threads: 11
+steps passed and none failed in 32 minutes.
 
 ``ci-trial-25`` ran .ci/run on a clean clone of ``3302e3e`` (release 1.3's
 records) with an empty HOME, on an otherwise quiet machine: 11 steps passed and
