@@ -471,6 +471,28 @@ does not give them.
      -
      - 11,448.9 (macros incl.)
      - tenth_pass.rst
+   * - ``top-14``
+     - top
+     - ``06387b3``
+     - tree stage stopped: RSZ-0060 after 7,499 hold buffers, hold -13.1 ps left; on ``lane-route-10``'s views, 3 threads
+     - +17.54 (detailed placement)
+     -
+     - -13.1 (tree stage repair)
+     -
+     -
+     -
+     - thirteenth_pass.rst
+   * - ``lane-route-10``
+     - lane
+     - ``1fa9f86`` (stages), ``06387b3`` (sign-off)
+     - routed, Vt ECO (2 swaps), views; lane sign-off run 15 PASS (28)
+     - +4.8, sign-off, SS
+     -
+     - +2.4, sign-off, FF
+     - 0
+     - 0 (router)
+     - 8,558, sign-off's cell area
+     - thirteenth_pass.rst
    * - ``release-1.3``
      - both
      - ``2eb9327``
