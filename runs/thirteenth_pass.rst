@@ -113,9 +113,12 @@ lane's sign-off, from 10:33. Synthesis gave 20,463 cells (20,364 in release
    [ERROR RSZ-0060] Max buffer count reached.
 
 Earlier tops took about 5,000 hold buffers at this stage (5,052 on
-``top-route-9``, eighth_pass.rst). The misses left are at the collectors'
+``top-route-9``, eighth_pass.rst). The hold repair started from -228.9 ps
+(TNS -83,787 ps) at ``u_burst_in.port_data[36]$_DFF_P_/D``, an input
+register of the burst port behind its clock gate, and its first iterations
+stayed on those registers; the misses left at the end are at the collectors'
 sample registers, which the lanes' outputs feed, and at the burst port's scan
-inputs. The cause was not looked for in this session: the stage ended 29
+inputs. The setup repair before it ended at +1.05 ps. The cause was not looked for in this session: the stage ended 29
 minutes before the session had to land. What differs from release 1.3's top
 is the RTL of ``390c5bf``, the views of ``lane-route-10`` and the thread count
 (3 here, 10 in release 1.3); none of these has been shown to be the cause. The
