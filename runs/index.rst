@@ -471,6 +471,17 @@ does not give them.
      -
      - 11,448.9 (macros incl.)
      - tenth_pass.rst
+   * - ``top-route-14``
+     - top
+     - ``ee3a2a3`` (from ``top-14``'s placed top, ``06387b3``)
+     - tree stage (1 port gate buffer, 5,892 hold buffers), global route; detailed routing under way when this row was written
+     - +0.75 (global route)
+     -
+     - +10.0 (global route repair)
+     - 0
+     -
+     -
+     - fourteenth_pass.rst
    * - ``top-14``
      - top
      - ``06387b3``
@@ -484,8 +495,8 @@ does not give them.
      - thirteenth_pass.rst
    * - ``lane-route-10``
      - lane
-     - ``1fa9f86`` (stages), ``06387b3`` (sign-off)
-     - routed, Vt ECO (2 swaps), views; lane sign-off run 15 PASS (28)
+     - ``1fa9f86`` (stages), ``06387b3`` and ``ee3a2a3`` (sign-off)
+     - routed, Vt ECO (2 swaps), views; lane sign-off run 15 PASS (28), run 16 PASS (28, fourteenth_pass.rst)
      - +4.8, sign-off, SS
      -
      - +2.4, sign-off, FF
@@ -548,6 +559,17 @@ does not give them.
      - 0 (router)
      - 4,574 (sign-off's cell area)
      - twelfth_pass.rst
+   * - ``ci-trial-27``
+     - both
+     - ``ee3a2a3``
+     - CI on a clean clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - fourteenth_pass.rst
    * - ``ci-trial-26``
      - both
      - ``06387b3``
@@ -691,6 +713,11 @@ does not give them.
      -
      -
      - lane_place.rst
+
+``ci-trial-27`` ran .ci/run on a clean clone of ``ee3a2a3`` (the port gate's
+buffers counted from the tree) with an empty HOME, at low priority beside the
+lane's sign-off run 16 and the top's detailed routing: 11 steps passed and none
+failed in 79 minutes.
 
 ``ci-trial-26`` ran .ci/run on a clean clone of ``06387b3`` (the core reset's
 ready repair and its bench case) with an empty HOME, at low priority beside the
