@@ -36,7 +36,7 @@ help:
 	@echo "make lane-views       lane abstract and timing views from the routed lane"
 	@echo "make top-place        top through detailed placement, on the lane's views"
 	@echo "make top-final        top through clock tree, routing, Vt swaps, fill and GDS"
-	@echo "make top-eco          routing ECO on the routed top (not in the default chain)"
+	@echo "make top-eco          clock pin buffers, repair and routing ECO on the routed top (part of make top-final)"
 	@echo "make top-vt-eco       Vt swaps on the routed top, with no routing (part of make top-final)"
 	@echo "make top-views        the unit's abstract and timing views from the routed top"
 	@echo "make handoff          views for chip integration from both routed levels, read back against sign-off"
@@ -92,7 +92,8 @@ lane-route: lane-cts
 lane-eco: lane-route
 	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_eco.done
 
-$(LANE_RESULTS)/5_4_eco.done: $(LANE_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
+$(LANE_RESULTS)/5_4_eco.done: $(LANE_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl flow/common/eco_extract.tcl
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
@@ -149,19 +150,21 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_FLOW) route
 
-# the same stage at the top; not run by default
+# the same stage at the top, with the top's clock pin edit, ahead of the Vt swaps (flow/top/config.mk)
 top-eco: top-route
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.done
 
-$(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
+$(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl flow/common/eco_extract.tcl \
+		flow/top/clock_pin_eco.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
 # the same Vt swaps at the top, slews over VT_ECO_MAX_SLEW included (flow/top/config.mk), ahead of the finishing stage
-top-vt-eco: top-route
+top-vt-eco: top-eco
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_vt_eco.done
 
-$(TOP_RESULTS)/5_4_vt_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/vt_eco.tcl flow/common/vt_apply.tcl
+$(TOP_RESULTS)/5_4_vt_eco.done: $(TOP_RESULTS)/5_4_eco.done flow/common/vt_eco.tcl flow/common/vt_apply.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
 	touch $@

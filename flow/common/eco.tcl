@@ -1,6 +1,7 @@
 # ECO on the routed database: timing repaired on the routed wires' parasitics, then only the touched nets routed again
-# Reads the router's output (5_3_fillcell.odb) and writes 5_route.odb for the finishing stage, so that a second run
-# starts again from the router's output. With no setup or hold miss it writes the router's output unchanged.
+# Reads the router's output (5_3_fillcell.odb) and writes ECO_OUTPUT (5_route.odb, for the finishing stage, unless
+# set), so that a second run starts again from the router's output. With no setup or hold miss and no ECO_EDIT_TCL it
+# writes the router's output unchanged.
 # Cells that the repair keeps are locked during legalisation; ECO_ROUTE_ALL = 1 routes every net again on its guide.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -17,13 +18,15 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 }
 set block [ord::get_db_block]
 
-# parasitics of the routed wires, read for each corner: the final report reads one file for all corners, which left
-# fast-corner hold 6 ps off sign-off's elsewhere on this kit
+# parasitics of the routed wires from flow/common/eco_extract.tcl, read for each corner: this session extracts nothing,
+# since extraction drops the router's minimum-area patches from the database that it then writes (the routing ECO of
+# 866d3ab lost them on the lane, lane sign-off run 3). The final report reads one file for all corners, which left
+# fast-corner hold 6 ps off sign-off's elsewhere on this kit.
 proc eco_parasitics {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
+  if {![file exists $spef]} {
+    error "eco: no $spef; flow/common/eco_extract.tcl writes it"
+  }
   if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner $spef
@@ -40,11 +43,14 @@ proc eco_report {when} {
   return [list $setup $hold]
 }
 
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_route.odb"}]
+set eco_edit [expr {[info exists ::env(ECO_EDIT_TCL)] ? $::env(ECO_EDIT_TCL) : ""}]
+
 eco_parasitics 5_4_eco_before
 lassign [eco_report "routed"] setup hold
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && $eco_edit eq ""} {
   puts "eco: no miss, the router's output stands"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_db $::env(RESULTS_DIR)/$eco_output
   exit
 }
 
@@ -69,8 +75,8 @@ lassign [eco_state $block] insts_before nets_before
 
 remove_fillers
 global_route -start_incremental
-if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
-  source $::env(ECO_EDIT_TCL)
+if {$eco_edit ne ""} {
+  source $eco_edit
 }
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -146,6 +152,6 @@ if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
 global_connect
 check_placement
 
-eco_parasitics 5_4_eco_after
-eco_report "after the ECO"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# the timing after the ECO is read on the written database by the stage that follows it (the Vt ECO at the top),
+# which extracts in a session of its own
+orfs_write_db $::env(RESULTS_DIR)/$eco_output

@@ -1,10 +1,10 @@
-# the Vt ECO's swaps (5_4_vt_eco.swaps from flow/common/vt_eco.tcl) applied to the router's output, in a session
-# that runs no extraction, and written as 5_route.odb for the finishing stage
+# the Vt ECO's swaps (5_4_vt_eco.swaps from flow/common/vt_eco.tcl) applied to the database that it read (the router's
+# output, or VT_ECO_INPUT), in a session that runs no extraction, and written as 5_route.odb for the finishing stage
 # Each line names an instance and its new master, which shares the old one's footprint, so no cell moves and no wire
 # changes.
 utl::set_metrics_stage "vtapply__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design [expr {[info exists ::env(VT_ECO_INPUT)] ? $::env(VT_ECO_INPUT) : "5_3_fillcell.odb"}] 5_route.sdc
 
 set list_file $::env(RESULTS_DIR)/5_4_vt_eco.swaps
 set channel [open $list_file]

@@ -1,7 +1,7 @@
 # Threshold-voltage ECO on the routed database: cells swapped between the kit's Vt flavours (R, L, SL), which share
 # one footprint, so that no cell moves and no wire changes
-# Reads the router's output (5_3_fillcell.odb) and lists the swaps in 5_4_vt_eco.swaps, which flow/common/vt_apply.tcl
-# applies to the router's output, writing 5_route.odb for the finishing stage. Timing comes from the
+# Reads the router's output (5_3_fillcell.odb, or VT_ECO_INPUT) and lists the swaps in 5_4_vt_eco.swaps, which
+# flow/common/vt_apply.tcl applies to the same database, writing 5_route.odb for the finishing stage. Timing comes from the
 # routed wires' parasitics, read for each corner. In rounds:
 # - a data cell on a path that misses setup at the slow corner becomes one flavour faster, where its output keeps
 #   VT_ECO_MARGIN of hold;
@@ -23,7 +23,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # reference register, so the written constraints can't be read first.
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/5_3_fillcell.odb
+log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/[expr {[info exists ::env(VT_ECO_INPUT)] ? $::env(VT_ECO_INPUT) : "5_3_fillcell.odb"}]
 source $::env(PROJECT_FLOW)/common/set_rc.tcl
 
 set margin [expr {[info exists ::env(VT_ECO_MARGIN)] ? $::env(VT_ECO_MARGIN) : 5.0}]

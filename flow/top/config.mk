@@ -96,8 +96,14 @@ export REPAIR_MAX_BUFFER_PERCENT = 30
 # final report with resistance on the supply layers M8 and M9
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/common/set_rc.tcl
 
-# ECO on the routed top (make top-eco, not in the default chain): every net routed again on its guide, as on the lane
-export ECO_ROUTE_ALL = 1
+# ECO on the routed top (make top-eco, part of make top-final), ahead of the Vt swaps: a clock buffer beside each
+# register clock pin over CLOCK_ECO_SLEW at SS on the routed wires (flow/top/clock_pin_eco.tcl), then setup and hold
+# repair, and only the touched nets routed again. The limit at SS stands below sign-off's 60 ps at TT: on
+# top-route-14, 121.8 ps at SS read 115.0 ps at TT.
+export ECO_EDIT_TCL = $(PROJECT)/flow/top/clock_pin_eco.tcl
+export CLOCK_ECO_SLEW = 55
+export ECO_OUTPUT = 5_4_eco.odb
+export VT_ECO_INPUT = 5_4_eco.odb
 
 # Vt swaps on the routed top (make top-vt-eco): the drivers of pins over 315 ps of slew at SS one flavour faster,
 # against sign-off's limit of 0.32 ns
