@@ -75,6 +75,76 @@ hold buffers (it started at -132.4 ps of hold with the margin, TNS
 at setup +0.47 ps and hold +10.0 ps with 190 hold buffers; the stage's report
 read setup +0.75 ps.
 
+Detailed routing took 2 h 19 min at 14 threads (73,656 s of CPU time, 12.2 GB)
+and ended with no violation (11,324, 1,449, 974, 33, 6, 6, 0 by iteration;
+343,773 um of wire):
+
+.. code-block:: text
+
+   stage                 seconds   database SHA-1
+   5_2_route               8,368   c65c175254e8a4a67888
+   5_3_fillcell               26   2b6000dc9a1dbc9d6c68
+   6_1_fill                   23   76e3824590674e3fed0b
+
+The Vt ECO read the routed top at setup +21.99 ps and hold -12.97 ps (34
+endpoints), with the flow's constraints (flow/top/flow.sdc, whose early derate
+on the lanes' arcs is 0.85 against sign-off's 0.95), and made 169 swaps in
+three rounds, ending at hold -10.54 ps at one endpoint:
+
+.. code-block:: text
+
+   vt_eco: port budgets of clk count from u_reorder.g_lane[5].g_entry[1].value[33]$_DFF_P_/CLK, off the mean by slow +0.18 ps, fast +0.38 ps
+   vt_eco: routed: setup 21.99 ps (0 endpoints miss), hold -12.97 ps (34 endpoints miss)
+   vt_eco: round 1, 157 swaps: setup 21.99 ps (0 endpoints miss), hold -10.54 ps (2 endpoints miss)
+   vt_eco: round 2, 8 swaps: setup 21.99 ps (0 endpoints miss), hold -10.54 ps (1 endpoints miss)
+   vt_eco: round 3, 4 swaps: setup 21.99 ps (0 endpoints miss), hold -10.54 ps (1 endpoints miss)
+   vt_eco: round 4, 0 swaps: setup 21.99 ps (0 endpoints miss), hold -10.54 ps (1 endpoints miss)
+
+The miss left is ``u_lane3/slot_free`` through one AND2 (already R) to
+``u_dispatch.free_pulse[3]``, whose leaf clock buffer is already SL: the Vt
+ECO has no swap left there. The lane's arc in that path is 240.1 ps at the
+flow's 0.85; sign-off times it at 0.95 and the top sign-off run below passes
+hold.
+
+Top sign-off run 15
+-------------------
+
+``signoff run signoff/bipred.toml -j 10 --record`` ran in the same clone at
+``ee3a2a3`` on ``top-route-14``, with ``lane-route-10``'s views and GDS, from
+14:25 to 15:51, and ended **SIGNOFF FAIL**, 28 checks passed; failed: clocks;
+not applicable: frozen, antenna, rebuilt, faults, record:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 763 s
+           fail slew/func/TT: 115.02 ps (at most 60), g_collect[1].u_collect.row_data[71]$_DFF_P_/CLK; 28 of 6573 pins over
+           fail slew/shift/TT: 115.02 ps (at most 60), g_collect[1].u_collect.row_data[71]$_DFF_P_/CLK; 28 of 6573 pins over
+   SIGNOFF FAIL bipred (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: slack 36 of 36 (setup +22.0 ps at SS, hold +1.2 ps
+at FF, at ``g_collect[6].u_collect.g_tag[5].value[8]`` from
+``u_bcast.stage_descriptor[8]``), electrical, bench 16 of 16, gatesim 24 of
+24, mutants (93.3%, 95% in control), coverage (100% of lines, 99.2% of
+branches), equiv, lvs, routing, drc (0 violations on 461 of 2,304 windows;
+494,066 markers in 20 rules that stock blocks break too, not judged), ir
+(2.104%, with each lane at its run's 41.05 mW; 342.88 mW in all) and levels.
+Cell area 4,485.3 um2, 29,479 placed cells, 343,773 um of wire, port skew
+65.5 ps and clock skew 183.3 ps by the run's figures. ``--record`` wrote the
+top's figures to runs/signoff.csv.
+
+The pins lie on leaf nets of 8 to 10 registers, 80 to 138 um across: the
+collectors' gated row clocks of ``g_collect[1]`` and ``g_collect[6]``, and the
+entry clocks of ``u_desc_in``. With the flow's own
+parasitics of the final database the worst of them reads 121.8 ps at SS. The
+tree stage buffers register clock pins over 60 ps at SS on estimated wires
+(flow/common/post_cts.tcl); these nets were under that there.
+
+Flat timing (scripts/flat_timing.py, with both levels' sign-off parasitics, run
+by hand at 4 threads beside the sign-off run) passed: func setup +4.8 ps at SS
+and hold +1.2 ps at FF, shift setup +586.6 ps and hold +1.2 ps, over the top
+and 8 lanes, every driver annotated. ``make handoff-lane`` read the lane's
+views back: 12 of 12 figures within 0.5 ps of lane sign-off run 16.
+
 Lane sign-off run 16
 --------------------
 
@@ -94,3 +164,13 @@ CI (``ci-trial-27``)
 .ci/run ran on a clean clone of ``ee3a2a3`` with an empty HOME, at low
 priority beside the lane's sign-off and the top's detailed routing: 11 steps
 passed and none failed in 79 minutes.
+
+Routing ECO at the top (``top-route-15``)
+-----------------------------------------
+
+``b5377ba`` puts a routing ECO into ``make top-final`` (see the README). Its
+first run started at 15:29 in a clone of ``b5377ba`` whose build folder holds
+copies of ``top-route-14``'s stages up to the router's output, at 10 threads.
+The clock pin edit buffered 29 register clock pins (all 28 of run 15's among
+them) and the hold repair that followed added 393 buffers, which left 803 nets
+to route again.

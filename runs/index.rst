@@ -474,13 +474,13 @@ does not give them.
    * - ``top-route-14``
      - top
      - ``ee3a2a3`` (from ``top-14``'s placed top, ``06387b3``)
-     - tree stage (1 port gate buffer, 5,892 hold buffers), global route; detailed routing under way when this row was written
-     - +0.75 (global route)
+     - routed, Vt ECO (169 swaps), GDS on ``lane-route-10``'s views; top sign-off run 15 FAIL (28 passed; clocks: 28 register clock pins over 60 ps at TT, 115.0 ps); flat timing passes
+     - +22.0, sign-off, SS
      -
-     - +10.0 (global route repair)
+     - +1.2, sign-off, FF
      - 0
-     -
-     -
+     - 0 (router, drc)
+     - 4,485, sign-off's cell area
      - fourteenth_pass.rst
    * - ``top-14``
      - top
