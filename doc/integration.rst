@@ -485,8 +485,9 @@ What was not run
 Release 1.3 (``2eb9327``) is signed off at both levels: lane sign-off run 14
 and top sign-off run 14 end ``SIGNOFF PASS``, and signoff/pending holds no row.
 The RTL from ``390c5bf`` (the core reset's port readies) is signed off in the
-lane (lane sign-off run 15, ``SIGNOFF PASS``) and not at the top, whose layout
-of it stopped in the clock tree stage.
+lane (lane sign-off runs 15 and 16, ``SIGNOFF PASS``) and not at the top: top
+sign-off run 15 on its layout ends ``SIGNOFF FAIL`` on clock slew, 28 register
+clock pins over 60 ps at TT, with every other check passing.
 
 The kit has no LVS deck. Sign-off's ``lvs`` holds each cell's layout to its
 library's and traces the GDS's metal and vias to every pin, supplies included,
