@@ -143,7 +143,28 @@ Flat timing (scripts/flat_timing.py, with both levels' sign-off parasitics, run
 by hand at 4 threads beside the sign-off run) passed: func setup +4.8 ps at SS
 and hold +1.2 ps at FF, shift setup +586.6 ps and hold +1.2 ps, over the top
 and 8 lanes, every driver annotated. ``make handoff-lane`` read the lane's
-views back: 12 of 12 figures within 0.5 ps of lane sign-off run 16.
+views back: 12 of 12 figures within 0.5 ps of lane sign-off run 16, and
+``make handoff-top`` the top's: 12 of 12 within 0.5 ps of top sign-off run 15
+(hold +1.2 ps at FF in both modes).
+
+``make checks THREADS=4`` ran after the sign-off run, on ``lane-route-10`` and
+``top-route-14``, and ended ``checks: 0 failed``:
+
+.. code-block:: text
+
+   scan_shift bipred_lane: PASS, every chain passes the pattern, lengths 1729 1730 1729 1730 1729 1730 1730 45, 12152 scan flip-flops
+   scan_shift bipred: PASS, every chain passes the pattern, lengths 14762 14771 14762 14771 14762 14771 14771 413, 103783 scan flip-flops
+   four_state bipred_lane: PASS, bus_credit, slot_free, smp_valid, ring_out known in every cycle from cycle 3 of each clock, over 600 core cycles
+   four_state bipred: PASS, desc_ready, ref_ready, out_valid, scan_out, ring_out known in every cycle from cycle 3 of each clock, over 600 core cycles
+   vt_share bipred_lane: PASS, SLVT is 9.15 % of 49903 cells (at most 32 %)
+   vt_share bipred: PASS, SLVT is 6.02 % of 29479 cells (at most 32 %)
+   check_floorplan lane: PASS, 36 checks at the routed stage
+   check_floorplan top: PASS, 66 checks at the routed stage
+   flat_timing: PASS, func setup at SS: worst slack 4.8 ps over the top and 8 lanes, every driver annotated; func hold at FF: worst slack 1.2 ps over the top and 8 lanes, every driver annotated; shift setup at SS: worst slack 586.6 ps over the top and 8 lanes, every driver annotated; shift hold at FF: worst slack 1.2 ps over the top and 8 lanes, every driver annotated
+   ir_sum: PASS, lane and top drops add to 0.292 + 2.104 = 2.396 % (at most 3 %)
+   checks: 0 failed
+
+The unit places 428,703 standard cells on these layouts (8 x 49,903 + 29,479).
 
 Lane sign-off run 16
 --------------------
