@@ -194,4 +194,26 @@ first run started at 15:29 in a clone of ``b5377ba`` whose build folder holds
 copies of ``top-route-14``'s stages up to the router's output, at 10 threads.
 The clock pin edit buffered 29 register clock pins (all 28 of run 15's among
 them) and the hold repair that followed added 393 buffers, which left 803 nets
-to route again.
+to route again:
+
+.. code-block:: text
+
+   eco: routed: setup 22.0 ps (0 endpoints miss), hold -13.0 ps (52 endpoints miss)
+   clock_pin_eco: g_collect[1].u_collect.row_data[71]$_DFF_P_/CLK at 121.8 ps
+   ...
+   clock_pin_eco: 29 register clock pins over 55 ps at SS given a clock buffer beside them
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 406 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 393 hold buffers.
+   eco: 803 nets to route again, 422 new instances
+
+The ECO reads the flow's written constraints (5_route.sdc), whose port budgets
+count from the reference register chosen when the tree was built, so its
+"routed" reading differs from the Vt ECO's above (52 endpoints against 34).
+The router then worked over the whole die for the 803 nets: its first pass
+took 39 minutes (5 h 24 min of CPU time) and left 1,633 violations, and the
+next took 37 minutes and left 815, at 16:55. The run was stopped there, so that the session could land; the stage
+has no database, no Vt swaps and no sign-off yet, and the 29 buffers are not
+shown to mend the clock slew. A first try of the same edit with the earlier
+eco.tcl, which extracted in the session that writes, reached the same 29 pins, 393
+hold buffers and 803 nets before it was stopped for this run.

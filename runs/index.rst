@@ -471,6 +471,17 @@ does not give them.
      -
      - 11,448.9 (macros incl.)
      - tenth_pass.rst
+   * - ``top-route-15``
+     - top
+     - ``b5377ba`` (from ``top-route-14``'s router output)
+     - routing ECO: 29 clock pin buffers, 393 hold buffers, 803 nets routed again; stopped in the router's second pass (815 violations after the first), to land
+     - +22.0 (ECO's reading of the routed top, before the edit)
+     -
+     - -13.0 (the same)
+     -
+     - 815 (router, stopped)
+     -
+     - fourteenth_pass.rst
    * - ``top-route-14``
      - top
      - ``ee3a2a3`` (from ``top-14``'s placed top, ``06387b3``)
