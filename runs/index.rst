@@ -570,6 +570,17 @@ does not give them.
      - 0 (router)
      - 4,574 (sign-off's cell area)
      - twelfth_pass.rst
+   * - ``ci-trial-28``
+     - both
+     - ``d2da11a``
+     - CI on a clean clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - index.rst
    * - ``ci-trial-27``
      - both
      - ``ee3a2a3``
@@ -724,6 +735,11 @@ does not give them.
      -
      -
      - lane_place.rst
+
+``ci-trial-28`` ran .ci/run on a clean clone of ``d2da11a`` (the top's
+routing ECO stage in the chain, and the records of top sign-off run 15) with
+an empty HOME, at low priority beside the routing ECO's run and ``make
+checks``: 11 steps passed and none failed in 37 minutes.
 
 ``ci-trial-27`` ran .ci/run on a clean clone of ``ee3a2a3`` (the port gate's
 buffers counted from the tree) with an empty HOME, at low priority beside the
