@@ -98,10 +98,14 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/common/set_rc.tcl
 
 # ECO on the routed top (make top-eco, part of make top-final), ahead of the Vt swaps: a clock buffer beside each
 # register clock pin over CLOCK_ECO_SLEW at SS on the routed wires (flow/top/clock_pin_eco.tcl), then setup and hold
-# repair, and only the touched nets routed again. The limit at SS stands below sign-off's 60 ps at TT: on
+# repair, and every net routed again on its guide. The limit at SS stands below sign-off's 60 ps at TT: on
 # top-route-14, 121.8 ps at SS read 115.0 ps at TT.
 export ECO_EDIT_TCL = $(PROJECT)/flow/top/clock_pin_eco.tcl
 export CLOCK_ECO_SLEW = 55
+# Routing the 803 touched nets alone stopped in the router's third pass with DRT-1231 (a pin without access point)
+# at g_collect[7].u_collect.g_tag[1].value[5]/SE, a register that the ECO had not touched (top-route-16), as on the
+# lane.
+export ECO_ROUTE_ALL = 1
 export ECO_OUTPUT = 5_4_eco.odb
 export VT_ECO_INPUT = 5_4_eco.odb
 
