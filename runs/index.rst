@@ -471,6 +471,17 @@ does not give them.
      -
      - 11,448.9 (macros incl.)
      - tenth_pass.rst
+   * - ``top-route-16``
+     - top
+     - ``cb59a25`` (from ``top-route-14``'s router output)
+     - routing ECO: 29 clock pin buffers, 393 hold buffers, 803 nets routed again; the router's third pass stopped with DRT-1231 at a register that the ECO had not touched
+     - +22.0 (ECO's reading of the routed top, before the edit)
+     -
+     - -13.0 (the same)
+     -
+     - 815 (router, after its second pass)
+     -
+     - fifteenth_pass.rst
    * - ``top-route-15``
      - top
      - ``b5377ba`` (from ``top-route-14``'s router output)
