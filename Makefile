@@ -160,13 +160,19 @@ $(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb flow/common/eco.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
-# the same Vt swaps at the top, slews over VT_ECO_MAX_SLEW included (flow/top/config.mk), ahead of the finishing stage
+# the same Vt swaps at the top, slews over VT_ECO_MAX_SLEW included (flow/top/config.mk), ahead of the finishing stage,
+# then a second pass of six rounds on the first one's output (5_route.odb): after the routing ECO of top-route-17 the
+# first pass was still gaining when its six rounds ended (setup -82.99 ps to -18.06 ps at SS, at ref_valid to the
+# burst port's clock gate, through the ECO's hold buffers)
 top-vt-eco: top-eco
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_vt_eco.done
 
 $(TOP_RESULTS)/5_4_vt_eco.done: $(TOP_RESULTS)/5_4_eco.done flow/common/vt_eco.tcl flow/common/vt_apply.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
+	cp $(TOP_RESULTS)/5_4_vt_eco.swaps $(TOP_RESULTS)/5_4_vt_eco_1.swaps
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt_eco_2 VT_ECO_INPUT=5_route.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_5_vt_apply_2 VT_ECO_INPUT=5_route.odb
 	touch $@
 
 # as for the lane; the top's GDS holds the lane's, so a new lane GDS merges the top's again
