@@ -471,6 +471,17 @@ does not give them.
      -
      - 11,448.9 (macros incl.)
      - tenth_pass.rst
+   * - ``top-route-17``
+     - top
+     - ``50a9a70`` (from ``top-route-14``'s router output)
+     - routing ECO: 29 clock pin buffers, 393 hold buffers, every net routed again (0 violations); Vt ECO 165 swaps; stopped in the finishing stage for a second Vt pass
+     - -18.06 (Vt ECO, after its six rounds; -82.99 before them)
+     -
+     - +0.75 (the same)
+     -
+     - 0
+     -
+     - fifteenth_pass.rst
    * - ``top-route-16``
      - top
      - ``cb59a25`` (from ``top-route-14``'s router output)
