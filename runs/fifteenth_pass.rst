@@ -75,3 +75,106 @@ budgets it found 406 endpoints to mend and kept setup, while on the level's
 budgets the same buffers cost the input ports their setup. The run was stopped
 in its finishing stage at 21:27. ``6b8a73a`` gives the top's Vt stage a second
 pass of six rounds on the first pass's output.
+
+A second Vt pass (``top-route-18``)
+-----------------------------------
+
+``make top-final THREADS=14`` ran at ``6b8a73a`` in the same clone from 21:28,
+with the Vt stage's mark removed, so that it started from the routing ECO's
+output of ``top-route-17`` (5_4_eco.odb, SHA-1 ``dbf558a750ccda8051c4``). The
+first pass, run again on the same database, did not repeat its earlier run
+exactly: 139 swaps in its first round where the earlier run made 140, and
+-12.98 ps after its sixth round where the earlier run read -18.06 ps. The
+second pass closed setup in three rounds:
+
+.. code-block:: text
+
+   vt_eco: round 6, 2 swaps: setup -12.98 ps (3 endpoints miss), hold 0.75 ps (0 endpoints miss)
+   vt_eco: 166 cells swapped in all, listed in .../5_4_vt_eco.swaps
+   vt_eco: routed: setup -12.98 ps (3 endpoints miss), hold 0.75 ps (0 endpoints miss)
+   vt_eco: round 1, 3 swaps: setup -5.41 ps (3 endpoints miss), hold 0.75 ps (0 endpoints miss)
+   vt_eco: round 2, 3 swaps: setup -0.29 ps (1 endpoints miss), hold 0.75 ps (0 endpoints miss)
+   vt_eco: round 3, 2 swaps: setup 4.87 ps (0 endpoints miss), hold 0.75 ps (0 endpoints miss)
+   vt_eco: round 4, 0 swaps: setup 4.87 ps (0 endpoints miss), hold 0.75 ps (0 endpoints miss)
+   vt_eco: 8 cells swapped in all, listed in .../5_4_vt_eco.swaps
+
+The first pass's list (143 cells on another master) is kept as
+5_4_vt_eco_1.swaps and the second's (7) as 5_4_vt_eco.swaps. The finishing
+stage wrote 6_final.odb (SHA-1 ``5b86740424a4142d263d``, equal to the Vt
+stage's 5_route.odb) and 6_final.gds (``adf29fa284385e3d2e52``) at 21:44. The
+routed top holds 29,901 placed standard cells (scripts/vt_share.py), 422 more
+than ``top-route-14``.
+
+Top sign-off run 16
+-------------------
+
+``signoff run signoff/bipred.toml -j 10 --record`` ran in the same clone at
+``6b8a73a`` on ``top-route-18``, with ``lane-route-10``'s views and GDS and
+lane sign-off run 17 below, from 21:46 to 23:13, and ended **SIGNOFF PASS**,
+29 checks passed; not applicable: frozen, antenna, rebuilt, faults, record:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 171 s
+   PASS  clocks       16 of 16 items passed, 826 s
+   PASS  drc          3 of 3 items passed, 5140 s
+           note: the deck ran on 461 of the die's 2304 windows; --seed draws others
+           note: 494817 markers lie in 20 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS bipred: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +4.86 ps at SS and hold +0.75 ps at FF (func and shift), as the Vt
+ECO read them; clock slew 56.8 ps at worst at TT
+(``u_desc_in.g_entry[3].value[115]``), under the limit of 60 ps; port skew
+68.6 ps and clock skew 182.9 ps by the run's figures, with the clocks' skew
+items passed. Electrical, bench 16 of 16, gatesim 24 of 24, mutants (93.3%,
+95% in control; survivors 20, 23 and 93 as before), coverage (100% of lines,
+99.2% of branches), equiv, lvs, routing, drc (0 violations on 461 of 2,304
+windows) and ir (2.104%) passed. Cell area 4,520.7 um2, 29,901 placed cells,
+345,842 um of wire and 343.03 mW in all. ``--record`` wrote the top's figures
+to runs/signoff.csv.
+
+Lane sign-off run 17
+--------------------
+
+``signoff run signoff/bipred_lane.toml -j 4 --record`` ran in the same clone at
+``2891220`` on ``lane-route-10``, at low priority beside the top's detailed
+routing, from 19:27 to 20:56, and ended **SIGNOFF PASS**, 28 checks passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record.
+``--record`` left runs/signoff.csv unchanged: the lane's figures are those of
+runs 14 to 16. The lane's stages were not built again after ``b5377ba``, whose
+change to vt_eco.tcl and vt_apply.tcl reads VT_ECO_INPUT with the lane's
+input, 5_3_fillcell.odb, as its default.
+
+Own checks
+----------
+
+Each of the nine checks of ``make checks`` was run by hand on ``lane-route-10``
+and ``top-route-18``, with the command lines of the Makefile, and not as one
+``make checks``: the first seven beside the sign-off run, flat timing once the
+sign-off parasitics were written, and ir_sum after it. All passed:
+
+.. code-block:: text
+
+   scan_shift bipred_lane: PASS, every chain passes the pattern, lengths 1729 1730 1729 1730 1729 1730 1730 45, 12152 scan flip-flops
+   scan_shift bipred: PASS, every chain passes the pattern, lengths 14762 14771 14762 14771 14762 14771 14771 413, 103783 scan flip-flops
+   four_state bipred_lane: PASS, bus_credit, slot_free, smp_valid, ring_out known in every cycle from cycle 3 of each clock, over 600 core cycles
+   four_state bipred: PASS, desc_ready, ref_ready, out_valid, scan_out, ring_out known in every cycle from cycle 3 of each clock, over 600 core cycles
+   vt_share bipred_lane: PASS, SLVT is 9.15 % of 49903 cells (at most 32 %)
+   vt_share bipred: PASS, SLVT is 5.97 % of 29901 cells (at most 32 %)
+   check_floorplan top: PASS, 66 checks at the routed stage
+   check-floorplan-final: 0 of 2 levels failed
+   flat_timing: PASS, func setup at SS: worst slack 4.8 ps over the top and 8 lanes, every driver annotated; func hold at FF: worst slack 0.7 ps over the top and 8 lanes, every driver annotated; shift setup at SS: worst slack 592.0 ps over the top and 8 lanes, every driver annotated; shift hold at FF: worst slack 0.7 ps over the top and 8 lanes, every driver annotated
+   ir_sum: PASS, lane and top drops add to 0.292 + 2.104 = 2.396 % (at most 3 %)
+
+The unit places 429,125 standard cells on these layouts (8 x 49,903 +
+29,901). The hold margin is thin: 0.75 ps at the top and 0.7 ps in flat
+timing.
+
+CI (``ci-trial-29``)
+--------------------
+
+.ci/run ran on a clean clone of ``50a9a70`` with an empty HOME, at low
+priority beside the top's routing ECO: 11 steps passed and none failed. The
+later commits change the top's Vt stage in the Makefile, which CI does not
+run, and records.

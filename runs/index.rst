@@ -471,6 +471,17 @@ does not give them.
      -
      - 11,448.9 (macros incl.)
      - tenth_pass.rst
+   * - ``top-route-18``
+     - top
+     - ``6b8a73a`` (from ``top-route-17``'s routing ECO output)
+     - routed, Vt ECO in two passes (166 and 8 swaps); top sign-off run 16 SIGNOFF PASS
+     - +4.86 (top sign-off run 16)
+     - 0
+     - +0.75 (the same, FF)
+     -
+     - 0
+     - 4,520.7
+     - fifteenth_pass.rst
    * - ``top-route-17``
      - top
      - ``50a9a70`` (from ``top-route-14``'s router output)
@@ -592,6 +603,17 @@ does not give them.
      - 0 (router)
      - 4,574 (sign-off's cell area)
      - twelfth_pass.rst
+   * - ``ci-trial-29``
+     - both
+     - ``50a9a70``
+     - CI on a clean clone, 11 of 11 steps passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - fifteenth_pass.rst
    * - ``ci-trial-28``
      - both
      - ``d2da11a``

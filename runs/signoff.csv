@@ -3,19 +3,19 @@ bipred,bench_cycles,5743
 bipred,bench_first_row_ns,151
 bipred,bench_last_row_ns,5735
 bipred,bench_samples_per_kcycle,3438
-bipred,cell_area_um2,4485.29
+bipred,cell_area_um2,4520.7
 bipred,core_area_um2,223176
 bipred,die_area_um2,225221
 bipred,excepted_endpoints,312
 bipred,exceptions,21
-bipred,hold_slack_ns,0.001239
+bipred,hold_slack_ns,0.000746
 bipred,max_delays_ns,11
 bipred,period_ns,1
-bipred,power_mw,342.882
-bipred,setup_slack_ns,0.021987
+bipred,power_mw,343.026
+bipred,setup_slack_ns,0.004861
 bipred,synth_cells,20455
 bipred,timed_endpoints,31040
-bipred,wire_length_um,343773
+bipred,wire_length_um,345842
 bipred_lane,bench_cycles,5743
 bipred_lane,bench_first_row_ns,151
 bipred_lane,bench_last_row_ns,5735
