@@ -484,10 +484,12 @@ What was not run
 
 Release 1.3 (``2eb9327``) is signed off at both levels: lane sign-off run 14
 and top sign-off run 14 end ``SIGNOFF PASS``, and signoff/pending holds no row.
-The RTL from ``390c5bf`` (the core reset's port readies) is signed off in the
-lane (lane sign-off runs 15 and 16, ``SIGNOFF PASS``) and not at the top: top
-sign-off run 15 on its layout ends ``SIGNOFF FAIL`` on clock slew, 28 register
-clock pins over 60 ps at TT, with every other check passing.
+The RTL from ``390c5bf`` (the core reset's port readies) is signed off at both
+levels on ``lane-route-10`` and ``top-route-18``: lane sign-off runs 15 to 17
+and top sign-off run 16 (``6b8a73a``) end ``SIGNOFF PASS``. It is not yet
+released, and its layouts were built in stages across build folders, not from
+one empty build folder. Its top's hold margin is 0.75 ps at FF (0.7 ps in flat
+timing).
 
 The kit has no LVS deck. Sign-off's ``lvs`` holds each cell's layout to its
 library's and traces the GDS's metal and vias to every pin, supplies included,
