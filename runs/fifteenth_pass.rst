@@ -167,6 +167,11 @@ sign-off parasitics were written, and ir_sum after it. All passed:
    flat_timing: PASS, func setup at SS: worst slack 4.8 ps over the top and 8 lanes, every driver annotated; func hold at FF: worst slack 0.7 ps over the top and 8 lanes, every driver annotated; shift setup at SS: worst slack 592.0 ps over the top and 8 lanes, every driver annotated; shift hold at FF: worst slack 0.7 ps over the top and 8 lanes, every driver annotated
    ir_sum: PASS, lane and top drops add to 0.292 + 2.104 = 2.396 % (at most 3 %)
 
+``make top-views`` wrote the unit's views from ``top-route-18``, and ``make
+handoff THREADS=4`` read both levels' views back after the sign-off runs:
+12 of 12 figures within 0.5 ps of lane sign-off run 17 and 12 of 12 within
+0.5 ps of top sign-off run 16 (hold +0.75 ps at FF in both modes).
+
 The unit places 429,125 standard cells on these layouts (8 x 49,903 +
 29,901). The hold margin is thin: 0.75 ps at the top and 0.7 ps in flat
 timing.
